@@ -17,7 +17,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $(notdir $@)"; fi
 endef
 
-COMMON_INPUTS = flow/setup.tcl flow/config_$(1).tcl flow/tracks.tcl flow/checks.tcl \
+COMMON_INPUTS = flow/setup.tcl flow/config_$(1).tcl flow/tracks.tcl flow/checks.tcl tools/routed_repair.tcl \
   $(wildcard constraints/$(1)/*.sdc)
 
 # Synthesis of the engine

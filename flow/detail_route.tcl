@@ -18,10 +18,9 @@ detailed_route -output_drc $build/reports/route_drc.rpt -bottom_routing_layer Me
 
 # Repair on extracted wires at both corners
 # Setup reads worse on global routes than once extracted, so the last repair
-# waits for the routed wires.
-repair_routed_timing -rounds $routed_repair_rounds -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin \
-  -extract_args [list -ext_model_file $kit/rcx_patterns.rules] \
-  -route_args [list -droute_time_limit $route_time_limit]
+# waits for the routed wires. The tool's own command for it stands in the
+# hook that the make include names.
+source $::env(ROUTED_REPAIR_HOOK)
 puts [format "detail route: after repair, worst setup %.3f ns, worst hold %.3f ns over both corners" \
   [sta::worst_slack -max] [sta::worst_slack -min]]
 

@@ -23,10 +23,13 @@ define run_synth
 	@grep -E "FLOW-040|SEQ-011" $(2)/synth.log
 endef
 
+# Hooks that hold the layout tool's own commands
+PNR_HOOKS := ROUTED_REPAIR_HOOK=tools/routed_repair.tcl
+
 # Run a layout script: level, script, log, threads, extra environment
 define run_pnr
 	@echo "layout: $(1) $(notdir $(2))"
-	@DESIGN=$(1) LEVEL_DIR=$(BUILD)/$(1) $(5) $(PNR) -threads $(4) $(2) > $(3) 2>&1 \
+	@DESIGN=$(1) LEVEL_DIR=$(BUILD)/$(1) $(PNR_HOOKS) $(5) $(PNR) -threads $(4) $(2) > $(3) 2>&1 \
 	  || { tail -20 $(3); echo "$(notdir $(2)) failed on $(1), see $(3)"; exit 1; }
 	@if grep -E "$(PNR_FAIL_MESSAGES)" $(3); then echo "$(notdir $(2)) on $(1): a constraint matches nothing, see $(3)"; exit 1; fi
 endef
