@@ -2,6 +2,7 @@
 
 include flow/config.mk
 include tools/tools.mk
+include scripts/checks.mk
 
 .PHONY: all engine engine-route engine-handoff top ci ci-place ci-equivalence early-defs check-floorplan check-floorplan-fault FORCE
 .DELETE_ON_ERROR:

@@ -62,6 +62,14 @@ step early_top signoff run signoff/hinterland_t1.toml --early build/flow/hinterl
 step floorplan make check-floorplan
 step floorplan_fault make check-floorplan-fault
 
+# Top floorplan, channels and port latencies, and a bad input that it must catch
+step top_floorplan make check-top-floorplan check-top-floorplan-fault TOP_FLOORPLAN_DB=build/flow/hinterland_t1/5_scan_stitch.odb
+
+# Scan shift through every chain and the four-state reset run, on the stitched netlists
+STITCHED="ENGINE_NETLIST=$PWD/build/flow/t1_engine/5_scan_stitch.v TOP_NETLIST=$PWD/build/flow/hinterland_t1/5_scan_stitch.v"
+step scan_shift make -C tests/scan all $STITCHED
+step reset_four_state make -C tests/xreset all $STITCHED
+
 echo "ci: ${open} listed miss(es) open"
 if [ ${#failures[@]} -gt 0 ]; then
   echo "ci: failed: ${failures[*]}"
