@@ -279,8 +279,15 @@ words below the last decoded plane keep an older block's bits, and the drain mas
 
 Requesters: the MQ lane, raw lane 0, raw lane 1 and the drain each have one port. Each
 bank serves one access a cycle; when two requesters want one bank, the MQ lane wins, then
-raw lane 0, raw lane 1, the drain. The grant is given in the request cycle. Read data is
-valid two cycles after the granted request (SRAM, then the capture flop at its pins).
+raw lane 0, raw lane 1, the drain. The grant is given in the request cycle. The granted
+access is then held for one cycle in a register beside its bank's SRAM, which drives every
+SRAM input directly, because the crossbar and the wire along a pin channel leave no room for
+the SRAM's setup in the same cycle at the slow corner. Read data is therefore valid three
+cycles after the granted request (bank input register, SRAM, then the capture flop at its
+pins). Each bank performs its accesses in the order of their grants, so a read granted in
+any cycle after a write to the same word returns the written data. The register's request
+and write bits are cleared by the engine's reset, so a bank performs no access after a
+reset that was not granted after it.
 
 Lane port to the bank store (each requester):
 
@@ -294,7 +301,7 @@ bk_word       out   6     word within the stripe (flag word 0-15, plane words 16
 bk_wdata      out   64    write data
 bk_wmask      out   64    bit mask, 1 = write that bit
 bk_gnt        in    1     granted this cycle
-bk_rvalid     in    1     read data valid (two cycles after a granted read)
+bk_rvalid     in    1     read data valid (three cycles after a granted read)
 bk_rdata      in    64    read data
 ============= ===== ===== =====================================================
 

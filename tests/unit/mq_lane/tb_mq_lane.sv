@@ -43,10 +43,10 @@ module tb_mq_lane;
   int stripe_stall;
   int summary_delay;
 
-  // Bank memory with the store's timing: grant in the request cycle, data two cycles on
+  // Bank memory with the store's timing: grant in the request cycle, data three cycles on
   logic [63:0] bank [16][64];
-  logic        read_pipe [2];
-  logic [63:0] data_pipe [2];
+  logic        read_pipe [3];
+  logic [63:0] data_pipe [3];
   logic        grant_roll;
   int          pass_stripes;
   int          pass_words;
@@ -60,14 +60,16 @@ module tb_mq_lane;
   end
 
   assign bk_gnt = bk_req && grant_roll;
-  assign bk_rvalid = read_pipe[1];
-  assign bk_rdata = data_pipe[1];
+  assign bk_rvalid = read_pipe[2];
+  assign bk_rdata = data_pipe[2];
 
   always_ff @(posedge clk) begin
     read_pipe[0] <= bk_gnt && !bk_we;
     data_pipe[0] <= bank[bk_stripe][bk_word];
     read_pipe[1] <= read_pipe[0];
     data_pipe[1] <= data_pipe[0];
+    read_pipe[2] <= read_pipe[1];
+    data_pipe[2] <= data_pipe[1];
     if (bk_gnt) begin
       bank_accesses <= bank_accesses + 1;
     end

@@ -94,10 +94,10 @@ module tb_raw_lane #(
     if (errors <= 20) $display("ERROR cycle %0d: %s", cycle, message);
   endtask
 
-  // Bank model: one access a cycle, read data two cycles after the grant
+  // Bank model: one access a cycle, read data three cycles after the grant
   logic [63:0] memory [16][64];
-  logic [63:0] read_pipe [2];
-  logic        read_valid_pipe [2];
+  logic [63:0] read_pipe [3];
+  logic        read_valid_pipe [3];
   logic        bank_ready = 1'b1;
 
   assign bk_gnt = bk_req && bank_ready;
@@ -107,13 +107,15 @@ module tb_raw_lane #(
     read_pipe[0] <= memory[bk_stripe][bk_word];
     read_valid_pipe[1] <= read_valid_pipe[0];
     read_pipe[1] <= read_pipe[0];
+    read_valid_pipe[2] <= read_valid_pipe[1];
+    read_pipe[2] <= read_pipe[1];
     if (bk_gnt && bk_we) begin
       memory[bk_stripe][bk_word] <= (memory[bk_stripe][bk_word] & ~bk_wmask) | (bk_wdata & bk_wmask);
     end
   end
 
-  assign bk_rvalid = read_valid_pipe[1];
-  assign bk_rdata = read_pipe[1];
+  assign bk_rvalid = read_valid_pipe[2];
+  assign bk_rdata = read_pipe[2];
 
   // Window model: the segment, then 0xFF, with random gaps
   logic [7:0] segment [2048];
