@@ -152,6 +152,9 @@ check-floorplan-fault: $(ENGINE)/$(OUTPUT_place)
 	  echo "check_floorplan passed a rotated SRAM"; exit 1; \
 	else grep "floorplan check" $(FAULT_DIR)/check.log; echo "check_floorplan caught the rotated SRAM"; fi
 
+# Flat timing across the hierarchy
+include scripts/flat.mk
+
 FORCE:
 
 define newline
