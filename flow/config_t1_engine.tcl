@@ -1,11 +1,15 @@
 # Engine floorplan settings
 
-# Utilization and outline
-# Standard cells at their first synthesis and the five SRAMs fill 53% of the
-# core. The width exceeds the height by the engine's share of the top's
-# strips and west column, so that four engines in a row make a 4:1 die.
+# Outline, fixed at RTL freeze
+# The frozen RTL's synthesis gave 712,947 um2 of standard cells, which with
+# the five SRAMs' 465,903 um2 fill 53% of this core. The width exceeds the
+# height by the engine's share of the top's strips and west column, so that
+# four engines in a row make a 4:1 die. The floorplan stops if the netlist
+# moves the start utilization off 53% by more than the tolerance.
+set core_width 1539.36
+set core_height 1447.74
 set target_utilization 0.53
-set width_over_height 94.25
+set utilization_tolerance 0.01
 set core_margin_x 4.8
 set core_margin_y 7.56
 

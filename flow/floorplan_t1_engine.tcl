@@ -10,7 +10,7 @@ read_verilog $build/synth/netlist.v
 link_design $design
 read_constraints
 
-# Size the core from the first synthesis
+# Check the frozen core against the netlist
 set cell_area 0.0
 set macro_area 0.0
 set srams {}
@@ -24,15 +24,13 @@ foreach inst [[ord::get_db_block] getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
-set height [expr {(-$width_over_height + sqrt($width_over_height ** 2 + 4.0 * $core_area)) / 2.0}]
-set row 3.78
-set site 0.48
-set core_height [expr {ceil($height / $row) * $row}]
-set core_width [expr {ceil(($height + $width_over_height) / $site) * $site}]
-puts [format "floorplan: cells %.0f um2, SRAMs %.0f um2, core %.1f x %.1f um at %.1f%%" \
-  $cell_area $macro_area $core_width $core_height \
-  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "floorplan: cells %.0f um2, SRAMs %.0f um2, core %.2f x %.2f um at %.1f%%" \
+  $cell_area $macro_area $core_width $core_height [expr {100.0 * $utilization}]]
+if {abs($utilization - $target_utilization) > $utilization_tolerance} {
+  error [format "floorplan: the netlist fills %.1f%% of the frozen core, not %.0f%%" \
+    [expr {100.0 * $utilization}] [expr {100.0 * $target_utilization}]]
+}
 
 # Outline
 set die_width [expr {$core_width + 2 * $core_margin_x}]
@@ -92,6 +90,18 @@ foreach entry $column {
   set y_high [expr {$y_low + $sram_height}]
   create_blockage -region [list [expr {max($x0, $column_west - $sram_halo)}] [expr {$y_low - $sram_halo}] \
     [expr {$column_east + $sram_halo}] [expr {$y_high + $sram_halo}]]
+}
+
+# Keep Metal1 wires out of the keep-outs
+# The SRAM's edge holds wide Metal1, and router wires in the placement keep-out
+# broke the wide-metal spacing rule M1.e there. Its pins are on Metal2.
+set metal1 [[ord::get_db_tech] findLayer Metal1]
+foreach entry $column {
+  lassign $entry sram orient y_low
+  set y_high [expr {$y_low + $sram_height}]
+  odb::dbObstruction_create $block $metal1 \
+    [ord::microns_to_dbu [expr {max($x0, $column_west - $sram_halo)}]] [ord::microns_to_dbu [expr {$y_low - $sram_halo}]] \
+    [ord::microns_to_dbu [expr {$column_east + $sram_halo}]] [ord::microns_to_dbu [expr {$y_high + $sram_halo}]]
 }
 
 # Fill the gaps between backs, which carry no pins

@@ -62,6 +62,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps the flops for scan flops and stitches the chains after global placement"
 
+# The context number is five bits wide and indexes 19 contexts. From reset it
+# never exceeds 18, and synthesis uses that to share the write decode of the
+# context MPS bits, which then differ from the RTL only for numbers 19 to 31.
+# The equivalence proof of the synthesized netlist against the RTL, which
+# starts from reset, covers them.
+[[retimed]]
+registers = ["u_mq_lane.context_mps*", "u_mq_lane.step_mps"]
+reason = "synthesis shares the MPS write decode over context numbers 19 to 31, which are unreachable from reset"
+
 # The extra rules of the kit's deck run on one core and take most of an hour
 # at this size. A release run leaves them out above 10,000 cells as well.
 [decks]
