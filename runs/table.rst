@@ -9,7 +9,9 @@ on, the flow's routed figures use extracted wires scaled as sign-off scales
 them, and before that nominal ones. Overflow counts global routing tracks
 over the adjusted capacity, and every such edge still had free tracks. The
 area is the die of 1,522.1 x 1,436.4 um (2,186,316 um2) with a core of
-1,512.5 x 1,421.3 um (2,149,658 um2) in every run.
+1,512.5 x 1,421.3 um (2,149,658 um2) up to run 10, and from run 11, with the
+bank input registers, a die of 1,548.96 x 1,462.86 um (2,265,912 um2) with a
+core of 1,539.36 x 1,447.74 um (2,228,593 um2), fixed at RTL freeze.
 
 ==== ============================ ============== =========== =========== ======================= ======== ========================= ================================
 run  stage reached                WNS            TNS         hold        overflow                DRC      utilization of the core   record
@@ -30,6 +32,8 @@ run  stage reached                WNS            TNS         hold        overflo
 9    final, SRAM lead 0.32 ns     -0.491 ns      -7.259 ns   +0.062 ns                           0                                  engine_signoff
 10   final, GDS, hand-off views   -0.095 ns      -0.178 ns   +0.063 ns   11,186 tracks           0                                  engine_signoff
 10   sign-off slack, electrical   -0.367 ns      -1.296 ns   +0.041 ns                                                              engine_signoff
+11   final, GDS, hand-off views   +0.359 ns      0           +0.041 ns   4,734 tracks            0        66.1%                     engine_bank_stage
+11   sign-off slack, drc, rtl     +0.301 ns      0           +0.042 ns                           0                                  engine_bank_stage
 ==== ============================ ============== =========== =========== ======================= ======== ========================= ================================
 
 Top
