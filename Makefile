@@ -4,7 +4,7 @@ include flow/config.mk
 include tools/tools.mk
 include scripts/checks.mk
 
-.PHONY: all engine engine-route engine-handoff top ci ci-place ci-equivalence early-defs check-floorplan check-floorplan-fault FORCE
+.PHONY: all engine engine-route engine-handoff top top-route top-gds top-handoff ci ci-place ci-equivalence early-defs check-floorplan check-floorplan-fault FORCE
 .DELETE_ON_ERROR:
 
 all: engine top
@@ -28,21 +28,34 @@ $(ENGINE)/synth.inputs: $(call design_files,t1_engine) tools/synth.tcl $(wildcar
 $(ENGINE)/synth/netlist.v: $(ENGINE)/synth.inputs
 	$(call run_synth,t1_engine,$(ENGINE)/synth,constraints/t1_engine/flow.sdc constraints/t1_engine/scan.sdc,$(CELL_LIB_slow) $(SRAM_LIB_slow))
 
-# Synthesis of the top, against the engine's views
+# Engine results that the top reads
+# The top reads the hand-off views and GDS of the routed engine. CI, which
+# builds the top only to stitching without routing the engine, sets
+# TOP_VIEWS_FROM=views to read those of the placed engine. ENGINE_RESULTS may
+# point at a copy of an engine build.
 TOP := $(BUILD)/hinterland_t1
 ENGINE_VIEWS := $(ENGINE)/views
+ENGINE_RESULTS := $(ENGINE)
+TOP_VIEWS_FROM ?= handoff
+TOP_VIEWS := $(ENGINE_RESULTS)/$(TOP_VIEWS_FROM)
+TOP_ENGINE_FILES := $(TOP_VIEWS)/t1_engine.lef $(foreach corner,$(CORNERS),$(TOP_VIEWS)/t1_engine_$(corner).lib)
+$(filter-out $(TOP_VIEWS)/t1_engine.lef,$(TOP_ENGINE_FILES)): $(TOP_VIEWS)/t1_engine.lef
+
+# Synthesis of the top, against the engine's views
 $(TOP)/synth.inputs: $(call design_files,hinterland_t1) tools/synth.tcl $(wildcard constraints/hinterland_t1/*.sdc) \
-    $(ENGINE_VIEWS)/t1_engine_slow.lib $(ENGINE_VIEWS)/t1_engine.lef FORCE
+    $(TOP_ENGINE_FILES) FORCE
 	$(call stamp,$(TOOL_VERSIONS) $(THREADS_hinterland_t1) $(DONT_USE))
 $(TOP)/synth/netlist.v: $(TOP)/synth.inputs
-	$(call run_synth,hinterland_t1,$(TOP)/synth,constraints/hinterland_t1/flow.sdc constraints/hinterland_t1/scan.sdc,$(CELL_LIB_slow) $(SRAM_LIB_slow) $(ENGINE_VIEWS)/t1_engine_slow.lib,t1_engine,$(ENGINE_VIEWS)/t1_engine.lef)
+	$(call run_synth,hinterland_t1,$(TOP)/synth,constraints/hinterland_t1/flow.sdc constraints/hinterland_t1/scan.sdc,$(CELL_LIB_slow) $(SRAM_LIB_slow) $(TOP_VIEWS)/t1_engine_slow.lib,t1_engine,$(TOP_VIEWS)/t1_engine.lef)
 
 # Layout stages of one level
-ENV_hinterland_t1 = ENGINE_VIEWS=$(ENGINE_VIEWS)
+# Every stage of the top reads the engine's abstract and timing views.
+ENV_hinterland_t1 = ENGINE_VIEWS=$(TOP_VIEWS)
+STAGE_INPUTS_hinterland_t1 = $(TOP_ENGINE_FILES)
 
 # Each stage after the floorplan reads the database of the one before it
 define stage_rule
-$(BUILD)/$(1)/$(OUTPUT_$(2)).inputs: $(3) $(call SCRIPT_$(2),$(1)) $(COMMON_INPUTS) FORCE
+$(BUILD)/$(1)/$(OUTPUT_$(2)).inputs: $(3) $(call SCRIPT_$(2),$(1)) $(COMMON_INPUTS) $(STAGE_INPUTS_$(1)) FORCE
 	$$(call stamp,$(TOOL_VERSIONS) $(THREADS_$(1)))
 $(BUILD)/$(1)/$(OUTPUT_$(2)): $(BUILD)/$(1)/$(OUTPUT_$(2)).inputs
 	$$(call run_pnr,$(1),$(call SCRIPT_$(2),$(1)),$(BUILD)/$(1)/$(2).log,$(THREADS_$(1)),$(ENV_$(1)))
@@ -119,6 +132,51 @@ $(ENGINE)/t1_engine.png: $(ENGINE)/$(OUTPUT_final) flow/save_image.tcl
 	@tail -1 $(ENGINE)/image.log
 
 top: $(TOP)/reports/place_timing.txt
+
+# Clock tree, routing and fill of the top
+$(eval $(call stage_rule,hinterland_t1,cts,$(TOP)/$(OUTPUT_place)))
+$(eval $(call stage_rule,hinterland_t1,global_route,$(TOP)/$(OUTPUT_cts)))
+$(eval $(call stage_rule,hinterland_t1,antenna,$(TOP)/$(OUTPUT_global_route)))
+$(eval $(call stage_rule,hinterland_t1,detail_route,$(TOP)/$(OUTPUT_antenna)))
+$(eval $(call stage_rule,hinterland_t1,fill,$(TOP)/$(OUTPUT_detail_route)))
+$(eval $(call stage_rule,hinterland_t1,final,$(TOP)/$(OUTPUT_fill)))
+
+# Hand-off views of the routed top, one session for each corner
+TOP_HANDOFF := $(TOP)/handoff
+$(TOP)/handoff.inputs: $(TOP)/$(OUTPUT_final) flow/write_handoff.tcl $(call COMMON_INPUTS,hinterland_t1) $(TOP_ENGINE_FILES) FORCE
+	$(call stamp,$(TOOL_VERSIONS))
+$(TOP_HANDOFF)/hinterland_t1.lef: $(TOP)/handoff.inputs
+	@mkdir -p $(TOP_HANDOFF)
+	$(foreach corner,$(CORNERS),$(call run_pnr,hinterland_t1,flow/write_handoff.tcl,$(TOP)/handoff_$(corner).log,$(THREADS_SMALL),$(ENV_hinterland_t1) CORNER=$(corner))$(newline))
+
+# Routed timing of each mode at the slow and fast corners
+$(TOP)/route_report.inputs: $(TOP_HANDOFF)/hinterland_t1.lef flow/report_route.tcl $(call COMMON_INPUTS,hinterland_t1) FORCE
+	$(call stamp,$(TOOL_VERSIONS))
+$(TOP)/reports/route_timing.txt: $(TOP)/route_report.inputs
+	$(foreach mode,func shift,$(foreach corner,slow fast,$(call run_pnr,hinterland_t1,flow/report_route.tcl,$(TOP)/route_$(mode)_$(corner).log,$(THREADS_SMALL),$(ENV_hinterland_t1) CORNER=$(corner) MODE=$(mode))$(newline)))
+	@cat $(TOP)/route_*_*.log | grep "routed timing" | tee $@
+
+# GDS of the routed top, with the cells' and the four engines' layouts merged
+TOP_GDS_INPUTS := $(KIT)/gds/sg13g2_stdcell.gds $(ENGINE_RESULTS)/final.gds
+$(TOP)/gds.inputs: $(TOP)/$(OUTPUT_final) $(TOP_GDS_INPUTS) $(TOP_VIEWS)/t1_engine.lef flow/stream_gds.py FORCE
+	$(call stamp,$(shell klayout -v))
+$(TOP)/final.gds: $(TOP)/gds.inputs
+	@echo "stream: hinterland_t1"
+	@klayout -zz -r flow/stream_gds.py -rd def=$(TOP)/final.def -rd out=$@ -rd lyt=$(KIT)/sg13g2.lyt \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEF) $(TOP_VIEWS)/t1_engine.lef" -rd gds="$(TOP_GDS_INPUTS)" > $(TOP)/stream.log 2>&1 \
+	  || { tail -5 $(TOP)/stream.log; echo "streaming failed, see $(TOP)/stream.log"; exit 1; }
+	@tail -1 $(TOP)/stream.log
+
+# Picture of the routed top
+$(TOP)/hinterland_t1.png: $(TOP)/$(OUTPUT_final) flow/save_image.tcl
+	@QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(TOP)/final.def IMAGE_FILE=$@ IMAGE_RESOLUTION=4 \
+	  IMAGE_LEFS="$(TOP_VIEWS)/t1_engine.lef" openroad -no_init -no_splash -exit flow/save_image.tcl > $(TOP)/image.log 2>&1 \
+	  || { tail -5 $(TOP)/image.log; exit 1; }
+	@tail -1 $(TOP)/image.log
+
+top-route: $(TOP)/reports/route_timing.txt $(TOP)/hinterland_t1.png
+top-gds: $(TOP)/final.gds
+top-handoff: $(TOP_HANDOFF)/hinterland_t1.lef $(TOP)/final.gds
 
 # CI: the engine through global placement and stitching, with its checks
 ci-place: $(ENGINE)/$(OUTPUT_scan_stitch)

@@ -8,6 +8,18 @@ read_constraints
 set_dont_use $dont_use_cells
 
 set block [ord::get_db_block]
+
+# Release the placement regions
+# Every cell is placed by now. The legalizer keeps a cell outside every region
+# that does not hold it, so tree and repair buffers would be pushed out of a
+# region's rows, far from their sinks.
+foreach region [$block getRegions] {
+  foreach inst [$region getRegionInsts] {
+    $region removeInst $inst
+  }
+  odb::dbRegion_destroy $region
+}
+
 set clock_port [$block findBTerm core_clk]
 set clock_root [$clock_port getNet]
 
@@ -49,78 +61,80 @@ proc clock_buffer {name location input output {master ""}} {
 # Branch for the SRAMs
 # One buffer under the clock port feeds one beside the middle of the column,
 # which drives a leaf buffer at each SRAM's clock pin, so that every pin sees
-# a sharp edge.
-set column_x 0
-set column_y {}
-foreach pin $sram_clocks {
-  set box [$pin getBBox]
-  set column_x [expr {max($column_x, [ord::dbu_to_microns [$box xMax]])}]
-  lappend column_y [ord::dbu_to_microns [$box yMin]]
-}
-set column_middle [expr {([tcl::mathfunc::min {*}$column_y] + [tcl::mathfunc::max {*}$column_y]) / 2.0}]
-set port_box [$clock_port getBBox]
-set port_x [ord::dbu_to_microns [$port_box xMin]]
-set port_y [expr {[ord::dbu_to_microns [$port_box yMin]] - 30.0}]
-set sram_net [odb::dbNet_create $block sram_clock]
-set feed_net [odb::dbNet_create $block sram_clock_feed]
-foreach net [list $sram_net $feed_net] {
-  $net setSigType CLOCK
-}
-foreach pin $sram_clocks {
-  set macro [$pin getInst]
-  set macro_box [$macro getBBox]
-  set pin_box [$pin getBBox]
-  set below [expr {[$pin_box yMin] - [$macro_box yMin] < [$macro_box yMax] - [$pin_box yMax]}]
-  set y [expr {$below ? [$macro_box yMin] - [ord::microns_to_dbu 11.34] : [$macro_box yMax] + [ord::microns_to_dbu 7.56]}]
-  set leaf_net [odb::dbNet_create $block "sram_clock_[$macro getId]"]
-  $leaf_net setSigType CLOCK
-  $pin connect $leaf_net
-  clock_buffer "sram_clock_leaf_[$macro getId]" [list [ord::dbu_to_microns [$pin_box xMin]] [ord::dbu_to_microns $y]] \
-    $sram_net $leaf_net $cts_leaf_buffer
-}
-clock_buffer sram_clock_column [list [expr {$column_x + 30.0}] $column_middle] $feed_net $sram_net
-clock_buffer sram_clock_head [list $port_x $port_y] $clock_root $feed_net
-detailed_placement
-estimate_parasitics -placement
-
-# Clock pin latency at the slow corner, mean over a list of pins
-proc mean_latency {pins} {
-  set total 0.0
-  set count 0
-  foreach pin $pins {
-    with_output_to_variable text [list report_arrival -scene slow -digits 4 $pin]
-    if {[regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-      set total [expr {$total + ($early + $late) / 2.0}]
-      incr count
-    }
+# a sharp edge. A level without SRAMs builds no branch.
+if {[llength $sram_clocks]} {
+  set column_x 0
+  set column_y {}
+  foreach pin $sram_clocks {
+    set box [$pin getBBox]
+    set column_x [expr {max($column_x, [ord::dbu_to_microns [$box xMax]])}]
+    lappend column_y [ord::dbu_to_microns [$box yMin]]
   }
-  expr {$count ? $total / $count : 0.0}
-}
-
-# Hold the SRAMs' lead over the registers
-# Each delay buffer at the head of the branch takes about 0.1 ns off the lead.
-set register_pins [lmap pin [all_registers -edge_triggered -clock_pins] {
-  expr {[get_property [$pin instance] is_macro] ? [continue] : $pin}
-}]
-set sram_pins [lmap pin $sram_clocks { get_pins [[$pin getInst] getName]/A_CLK }]
-set register_latency [mean_latency $register_pins]
-set sram_latency [mean_latency $sram_pins]
-set delays 0
-while {$register_latency - $sram_latency > $sram_clock_lead + 0.05 && $delays < 16} {
-  incr delays
-  set delay_net [odb::dbNet_create $block sram_clock_delayed$delays]
-  $delay_net setSigType CLOCK
-  set head [$block findInst sram_clock_head]
-  set output [[$head findITerm X] getNet]
-  [$head findITerm X] disconnect
-  [$head findITerm X] connect $delay_net
-  clock_buffer sram_clock_delay$delays [list $port_x [expr {$port_y - 4.0 * $delays}]] $delay_net $output
+  set column_middle [expr {([tcl::mathfunc::min {*}$column_y] + [tcl::mathfunc::max {*}$column_y]) / 2.0}]
+  set port_box [$clock_port getBBox]
+  set port_x [ord::dbu_to_microns [$port_box xMin]]
+  set port_y [expr {[ord::dbu_to_microns [$port_box yMin]] - 30.0}]
+  set sram_net [odb::dbNet_create $block sram_clock]
+  set feed_net [odb::dbNet_create $block sram_clock_feed]
+  foreach net [list $sram_net $feed_net] {
+    $net setSigType CLOCK
+  }
+  foreach pin $sram_clocks {
+    set macro [$pin getInst]
+    set macro_box [$macro getBBox]
+    set pin_box [$pin getBBox]
+    set below [expr {[$pin_box yMin] - [$macro_box yMin] < [$macro_box yMax] - [$pin_box yMax]}]
+    set y [expr {$below ? [$macro_box yMin] - [ord::microns_to_dbu 11.34] : [$macro_box yMax] + [ord::microns_to_dbu 7.56]}]
+    set leaf_net [odb::dbNet_create $block "sram_clock_[$macro getId]"]
+    $leaf_net setSigType CLOCK
+    $pin connect $leaf_net
+    clock_buffer "sram_clock_leaf_[$macro getId]" [list [ord::dbu_to_microns [$pin_box xMin]] [ord::dbu_to_microns $y]] \
+      $sram_net $leaf_net $cts_leaf_buffer
+  }
+  clock_buffer sram_clock_column [list [expr {$column_x + 30.0}] $column_middle] $feed_net $sram_net
+  clock_buffer sram_clock_head [list $port_x $port_y] $clock_root $feed_net
   detailed_placement
   estimate_parasitics -placement
+
+  # Clock pin latency at the slow corner, mean over a list of pins
+  proc mean_latency {pins} {
+    set total 0.0
+    set count 0
+    foreach pin $pins {
+      with_output_to_variable text [list report_arrival -scene slow -digits 4 $pin]
+      if {[regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        set total [expr {$total + ($early + $late) / 2.0}]
+        incr count
+      }
+    }
+    expr {$count ? $total / $count : 0.0}
+  }
+
+  # Hold the SRAMs' lead over the registers
+  # Each delay buffer at the head of the branch takes about 0.1 ns off the lead.
+  set register_pins [lmap pin [all_registers -edge_triggered -clock_pins] {
+    expr {[get_property [$pin instance] is_macro] ? [continue] : $pin}
+  }]
+  set sram_pins [lmap pin $sram_clocks { get_pins [[$pin getInst] getName]/A_CLK }]
+  set register_latency [mean_latency $register_pins]
   set sram_latency [mean_latency $sram_pins]
+  set delays 0
+  while {$register_latency - $sram_latency > $sram_clock_lead + 0.05 && $delays < 16} {
+    incr delays
+    set delay_net [odb::dbNet_create $block sram_clock_delayed$delays]
+    $delay_net setSigType CLOCK
+    set head [$block findInst sram_clock_head]
+    set output [[$head findITerm X] getNet]
+    [$head findITerm X] disconnect
+    [$head findITerm X] connect $delay_net
+    clock_buffer sram_clock_delay$delays [list $port_x [expr {$port_y - 4.0 * $delays}]] $delay_net $output
+    detailed_placement
+    estimate_parasitics -placement
+    set sram_latency [mean_latency $sram_pins]
+  }
+  puts [format "cts: registers at %.3f ns, SRAMs at %.3f ns, lead %.3f ns with %d delay buffers" \
+    $register_latency $sram_latency [expr {$register_latency - $sram_latency}] $delays]
 }
-puts [format "cts: registers at %.3f ns, SRAMs at %.3f ns, lead %.3f ns with %d delay buffers" \
-  $register_latency $sram_latency [expr {$register_latency - $sram_latency}] $delays]
 
 # Time the ports against the built tree
 set ::clock_tree_built 1
@@ -139,8 +153,9 @@ puts [format "cts: worst setup %.3f ns, worst hold %.3f ns over both corners" \
   [sta::worst_slack -max] [sta::worst_slack -min]]
 
 # Check that every clock gate's test enable hangs on the scan_en tree
-# Repair builds that tree of buffers and inverter pairs, so the trace counts
-# the inverters and wants an even number of them.
+# Repair builds that tree of buffers and inverter pairs, and hold repair may
+# add delay cells to it, so the trace passes all three, counts the inverters
+# and wants an even number of them.
 proc scan_enable_source {net} {
   set inversions 0
   for {set depth 0} {$depth < 64} {incr depth} {
@@ -153,7 +168,7 @@ proc scan_enable_source {net} {
         set driver [$iterm getInst]
       }
     }
-    if {$driver eq "" || ![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName] -> kind]} {
+    if {$driver eq "" || ![regexp {^sg13g2_(buf|inv|dlygate4sd\d)_} [[$driver getMaster] getName] -> kind]} {
       return 0
     }
     if {$kind eq "inv"} {
@@ -177,6 +192,42 @@ if {[llength $strays]} {
   error "cts: [llength $strays] clock gates have a test enable off the scan_en tree, such as [lindex $strays 0]"
 }
 puts "cts: $gates clock gates take scan_en on their test enable"
+
+# Compare the registers with the engines' registers
+# An engine's registers follow its clock pin by the clock tree latency that
+# its slow timing view gives over the pin's slew, which the tree builder
+# balances the level's own registers against.
+proc view_latency {instance pin} {
+  set file [open $::engine_views/t1_engine_slow.lib]
+  set text [read $file]
+  close $file
+  set pattern [format {pin\("%s"\) \{.*?timing_type : max_clock_tree_path;\s*cell_rise\((\w+)\) \{\s*values\("([^"]+)"} $pin]
+  if {![regexp $pattern $text -> template values]} {
+    error "cts: the engine's view gives no clock tree latency at $pin"
+  }
+  set pattern [format {lu_table_template\(%s\) \{\s*variable_1 : input_net_transition;\s*index_1\("([^"]+)"} $template]
+  regexp $pattern $text -> slews
+  set slews [split $slews ,]
+  set values [split $values ,]
+  set slew [get_property [get_pins $instance/$pin] slew_max_rise]
+  for {set index 1} {$index < [llength $slews] - 1 && [lindex $slews $index] < $slew} {incr index} {}
+  set share [expr {($slew - [lindex $slews $index-1]) / ([lindex $slews $index] - [lindex $slews $index-1])}]
+  expr {[lindex $values $index-1] + $share * ([lindex $values $index] - [lindex $values $index-1])}
+}
+if {[llength $engines]} {
+  set arrivals [lmap pin [all_registers -edge_triggered -clock_pins -clock core_clk] {
+    expr {[get_property [$pin instance] is_macro] ? [continue] : [get_property $pin arrival_max_rise]}
+  }]
+  puts [format "cts: the level's registers at %.3f ns on average, from %.3f to %.3f ns" \
+    [expr {[::tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+  foreach engine $engines {
+    set pin_arrival [get_property [get_pins $engine/core_clk] arrival_max_rise]
+    set inside [view_latency $engine core_clk]
+    puts [format "cts: %s registers at %.3f ns, its pin at %.3f ns and %.3f ns inside" \
+      $engine [expr {$pin_arrival + $inside}] $pin_arrival $inside]
+  }
+}
 
 # Report the tree
 file mkdir $build/reports

@@ -46,6 +46,71 @@ foreach engine $engines {
 }
 cut_rows -halo_width_x $engine_halo -halo_width_y $engine_halo
 
+# Keep cells out of the channels between the engines
+# A channel gives each upright layer only about 50 tracks between the strips.
+# Port and repair buffers that the legalizer put there, for want of room in
+# the strips, drew their wires up and down the channel and overflowed it.
+foreach left [lrange $engines 0 end-1] right [lrange $engines 1 end] {
+  set left_box [[$block findInst $left] getBBox]
+  set right_box [[$block findInst $right] getBBox]
+  create_blockage -region [list [ord::dbu_to_microns [$left_box xMax]] [ord::dbu_to_microns [$left_box yMin]] \
+    [ord::dbu_to_microns [$right_box xMin]] [ord::dbu_to_microns [$right_box yMax]]]
+}
+
+# Cut the rows that abut an engine along its length
+# The rail on such a row's engine side lies too close to the engine's
+# obstruction for a via up to a TopMetal1 strap, so its cells would draw
+# their current along Metal1 from the channels. The row keeps its pieces in
+# the west column and the channels.
+set clearance [ord::microns_to_dbu $rail_clearance]
+set halo [ord::microns_to_dbu $engine_halo]
+set cut 0
+foreach site_row [$block getRows] {
+  set row_box [$site_row getBBox]
+  set spans {}
+  foreach engine $engines {
+    set box [[$block findInst $engine] getBBox]
+    set below [expr {[$box yMin] - [$row_box yMax]}]
+    set above [expr {[$row_box yMin] - [$box yMax]}]
+    set across [expr {[$row_box xMin] < [$box xMax] && [$row_box xMax] > [$box xMin]}]
+    if {$across && ($below >= 0 && $below < $clearance || $above >= 0 && $above < $clearance)} {
+      lappend spans [list [expr {[$box xMin] - $halo}] [expr {[$box xMax] + $halo}]]
+    }
+  }
+  if {![llength $spans]} {
+    continue
+  }
+
+  # Pieces of the row between the engines, on its site grid
+  set site [$site_row getSite]
+  set site_width [$site getWidth]
+  set start [$row_box xMin]
+  set pieces {}
+  foreach span [lsort -integer -index 0 $spans] {
+    lappend pieces [list $start [lindex $span 0]]
+    set start [expr {max($start, [lindex $span 1])}]
+  }
+  lappend pieces [list $start [$row_box xMax]]
+
+  # Replace the row with its pieces
+  set name [$site_row getName]
+  set orient [$site_row getOrient]
+  set origin [$row_box xMin]
+  set y [$row_box yMin]
+  odb::dbRow_destroy $site_row
+  set index 0
+  foreach piece $pieces {
+    lassign $piece from to
+    set from [expr {$origin + (($from - $origin + $site_width - 1) / $site_width) * $site_width}]
+    set sites [expr {($to - $from) / $site_width}]
+    if {$sites > 0} {
+      odb::dbRow_create $block "${name}_[incr index]" $site $from $y $orient HORIZONTAL $sites $site_width
+    }
+  }
+  incr cut
+}
+puts "floorplan: $cut rows beside the engines cut along their length"
+
 # Unit regions
 proc keep_in {name patterns box} {
   set block [ord::get_db_block]
@@ -75,9 +140,17 @@ set engine_bottom [expr {$core_bottom + $south_strip}]
 set engine_top [expr {$engine_bottom + $engine_height}]
 set middle [expr {$die_width / 2.0}]
 
+set row_origin [ord::dbu_to_microns [[$block getCoreArea] yMin]]
+set first_row [expr {$row_origin + ceil(($engine_top + $engine_halo - $row_origin) / $row) * $row}]
+set band_top [expr {$first_row + $repeater_rows * $row}]
+foreach engine $engines {
+  set box [[$block findInst $engine] getBBox]
+  keep_in ${engine}_repeaters [list [format $engine_repeaters [lsearch $engines $engine]]] \
+    [list [ord::dbu_to_microns [$box xMin]] $engine_top [ord::dbu_to_microns [$box xMax]] $band_top]
+}
 keep_in north_middle [concat [lmap unit $north_middle { string cat $unit {[./]} }] \
   [lmap register $north_middle_registers { string cat $register {(\$|$)} }]] \
-  [list [expr {$middle - $middle_span / 2}] $engine_top [expr {$middle + $middle_span / 2}] $core_top]
+  [list [expr {$middle - $middle_span / 2}] $band_top [expr {$middle + $middle_span / 2}] $core_top]
 keep_in south_middle [concat [lmap unit $south_middle { string cat $unit {[./]} }] \
   [lmap register $south_middle_registers { string cat $register {(\$|$)} }]] \
   [list [expr {$middle - $middle_span / 2}] $core_bottom [expr {$middle + $middle_span / 2}] $engine_bottom]

@@ -17,21 +17,73 @@ set block [ord::get_db_block]
 # every input port. Its name holds no bracket, because a bus bit's brackets
 # in an instance name are escaped differently in SPEF and in the timer.
 set diode_master [[ord::get_db] findMaster $antenna_cell]
+
+# Put a diode on a net at a point, moved into the core
+proc place_diode {name x y net} {
+  global block diode_master
+  set core [$block getCoreArea]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$diode_master getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$diode_master getHeight])}]
+  set diode [odb::dbInst_create $block $diode_master [regsub -all {[^A-Za-z0-9_]} $name _]]
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  [$diode findITerm A] connect $net
+  $net setDoNotTouch $held
+}
+
 set diodes 0
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} {
     continue
   }
   set box [$bterm getBBox]
-  set diode [odb::dbInst_create $block $diode_master "port_diode_[regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]"]
-  $diode setLocation [$box xMin] [expr {[$box yMin] < [[$block getCoreArea] yMin] ? [[$block getCoreArea] yMin] : [[$block getCoreArea] yMax] - [ord::microns_to_dbu 3.78]}]
-  $diode setPlacementStatus PLACED
-  [$diode findITerm A] connect [$bterm getNet]
+  place_diode "port_diode_[$bterm getName]" [$box xMin] [$box yMin] [$bterm getNet]
   incr diodes
+}
+
+# Guard the hardened blocks' edges
+# A level that lists guarded blocks puts a diode beside every input pin of
+# each such block and beside every gate that the block drives, since its
+# check sees only the antenna values that the block's abstract states.
+set guarded 0
+foreach inst [$block getInsts] {
+  if {![info exists guarded_blocks] || [[$inst getMaster] getName] ni $guarded_blocks} {
+    continue
+  }
+  set inst_box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$iterm isInputSignal]} {
+      set box [$iterm getBBox]
+      set upper [expr {[$box yMin] - [$inst_box yMin] > [$inst_box yMax] - [$box yMax]}]
+      set y [expr {$upper ? [$inst_box yMax] : [$inst_box yMin] - [$diode_master getHeight]}]
+      place_diode "block_diode_[$inst getName]_[[$iterm getMTerm] getName]" [$box xMin] $y $net
+      incr guarded
+      continue
+    }
+    foreach load [$net getITerms] {
+      set load_inst [$load getInst]
+      if {![$load isInputSignal] || [[$load_inst getMaster] isBlock] || [$load_inst getMaster] eq $diode_master} {
+        continue
+      }
+      set location [$load_inst getLocation]
+      place_diode "load_diode_[$load_inst getName]_[[$load getMTerm] getName]" \
+        [lindex $location 0] [lindex $location 1] $net
+      incr guarded
+    }
+  }
 }
 global_connect
 detailed_placement
 puts "global route: $diodes port diodes placed"
+if {$guarded} {
+  puts "global route: $guarded diodes placed at the edges of guarded blocks"
+}
 
 # Route
 # Metal2 is cut most, because crowding it slows detailed routing most.

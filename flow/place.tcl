@@ -129,6 +129,44 @@ estimate_parasitics -placement
 # driver at each, whatever logic stands behind it.
 buffer_ports
 
+# Hold each port's buffer at its port
+# A level that sets keep_port_buffers puts each port's buffer beside its pin
+# and has repair leave the short net between them alone. Otherwise repair may
+# rebuild a port's buffer into the logic behind it, as it did at two inputs
+# of the top, which then met logic with no buffer. Clock ports have no buffer
+# here, since the tree builder drives them.
+if {[info exists keep_port_buffers] && $keep_port_buffers} {
+  set core [$block getCoreArea]
+  set held 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 1} {
+      continue
+    }
+    set buffer [[lindex [$net getITerms] 0] getInst]
+    if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
+      continue
+    }
+    set box [$bterm getBBox]
+    set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+    set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+    $buffer setLocation $x $y
+    $net setDoNotTouch 1
+
+    # Join the placement region under the pin, which keeps out other cells
+    foreach region [$block getRegions] {
+      foreach region_box [$region getBoundaries] {
+        if {[$region_box xMin] <= $x && $x < [$region_box xMax] && [$region_box yMin] <= $y && $y < [$region_box yMax]} {
+          $region addInst $buffer
+        }
+      }
+    }
+    incr held
+  }
+  detailed_placement
+  puts "place: $held port buffers put at their pins, with their port nets held against repair"
+}
+
 # Repair slew, load and fanout
 # This also builds the buffer tree of scan_en.
 repair_design

@@ -7,7 +7,7 @@ set mode $::env(MODE)
 
 # Read the mode's constraints and the extracted wires
 read_sdc constraints/$design/$mode.sdc
-read_spef $build/handoff/t1_engine_$corner.spef
+read_spef $build/handoff/${design}_$corner.spef
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 read_sdc constraints/$design/$mode.sdc

@@ -5,8 +5,8 @@
 CHECKS := build/checks
 
 # Sign-off output folders
-SIGNOFF_t1_engine ?= build/signoff_engine
-SIGNOFF_hinterland_t1 ?= build/signoff_top
+SIGNOFF_t1_engine ?= build/signoff/t1_engine
+SIGNOFF_hinterland_t1 ?= build/signoff/hinterland_t1
 
 # Routed layouts, as sign-off read them
 ROUTED_t1_engine ?= $(BUILD)/t1_engine/final

@@ -4,6 +4,9 @@ set -u
 cd "$(dirname "$0")/.."
 
 out=build/ci
+
+# The top reads the placed engine's views, since CI does not route the engine
+export TOP_VIEWS_FROM=views
 mkdir -p "$out"
 passed=0
 failed=0
@@ -56,7 +59,7 @@ step place_engine make ci-place
 step equivalence_engine make ci-equivalence
 step place_top make early-defs
 step early_engine signoff run signoff/t1_engine.toml --early build/flow/t1_engine/5_scan_stitch.def --out build/ci/early/t1_engine
-step early_top signoff run signoff/hinterland_t1.toml --early build/flow/hinterland_t1/5_scan_stitch.def --out build/ci/early/hinterland_t1
+step early_top signoff run signoff/hinterland_t1.toml -D views=views --early build/flow/hinterland_t1/5_scan_stitch.def --out build/ci/early/hinterland_t1
 
 # Floorplan and scan targets, and a bad input that they must catch
 step floorplan make check-floorplan

@@ -1,21 +1,64 @@
 include = "signoff/hinterland_t1.limits.toml"
 design = "design.json"
 
+# Build folders of the routed top and of the engine that it reads, as make
+# lays them out (BUILD and ENGINE_RESULTS), and the engine's views: those of
+# its routed layout, or those of its placed layout (-D views=views) for the
+# early run on the placed top.
+[vars]
+build = "build/flow"
+engine = "build/flow/t1_engine"
+views = "handoff"
+
 [files]
-synth = "build/flow/hinterland_t1/synth/netlist.v"
-def = "build/flow/hinterland_t1/final.def"
-gds = "build/flow/hinterland_t1/final.gds"
+synth = "$build/hinterland_t1/synth/netlist.v"
+def = "$build/hinterland_t1/final.def"
+gds = "$build/hinterland_t1/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
-# Hardened engine. Its views come from the placed engine until it is routed.
+# Hardened engine
 [[macro]]
 name = "t1_engine"
-lef = "build/flow/t1_engine/views/t1_engine.lef"
-gds = "build/flow/t1_engine/final.gds"
-lib = { slow = "build/flow/t1_engine/views/t1_engine_slow.lib", typical = "build/flow/t1_engine/views/t1_engine_typ.lib", fast = "build/flow/t1_engine/views/t1_engine_fast.lib" }
+lef = "$engine/$views/t1_engine.lef"
+gds = "$engine/final.gds"
+lib = { slow = "$engine/$views/t1_engine_slow.lib", typical = "$engine/$views/t1_engine_typ.lib", fast = "$engine/$views/t1_engine_fast.lib" }
 report = "build/signoff/t1_engine/report.json"
+
+# Supply feed points
+# The chip's TopMetal2 straps continue the top's straps across its west and
+# east edges, since the north and south neighbours abut, so each of the 21
+# straps of a supply is fed at both ends, 2.4 um inside the core. The grid
+# stage writes this list to reports/power_sources.toml of the top's build
+# folder, which must replace it whenever the outline or the grid moves.
+[power]
+sources.VDD = [
+  ["TopMetal2", 12.0, 70.360], ["TopMetal2", 6321.6, 70.360], ["TopMetal2", 12.0, 145.490], ["TopMetal2", 6321.6, 145.490],
+  ["TopMetal2", 12.0, 220.620], ["TopMetal2", 6321.6, 220.620], ["TopMetal2", 12.0, 295.750], ["TopMetal2", 6321.6, 295.750],
+  ["TopMetal2", 12.0, 370.880], ["TopMetal2", 6321.6, 370.880], ["TopMetal2", 12.0, 446.010], ["TopMetal2", 6321.6, 446.010],
+  ["TopMetal2", 12.0, 521.140], ["TopMetal2", 6321.6, 521.140], ["TopMetal2", 12.0, 596.270], ["TopMetal2", 6321.6, 596.270],
+  ["TopMetal2", 12.0, 671.400], ["TopMetal2", 6321.6, 671.400], ["TopMetal2", 12.0, 746.530], ["TopMetal2", 6321.6, 746.530],
+  ["TopMetal2", 12.0, 821.660], ["TopMetal2", 6321.6, 821.660], ["TopMetal2", 12.0, 896.790], ["TopMetal2", 6321.6, 896.790],
+  ["TopMetal2", 12.0, 971.920], ["TopMetal2", 6321.6, 971.920], ["TopMetal2", 12.0, 1047.050], ["TopMetal2", 6321.6, 1047.050],
+  ["TopMetal2", 12.0, 1122.180], ["TopMetal2", 6321.6, 1122.180], ["TopMetal2", 12.0, 1197.310], ["TopMetal2", 6321.6, 1197.310],
+  ["TopMetal2", 12.0, 1272.440], ["TopMetal2", 6321.6, 1272.440], ["TopMetal2", 12.0, 1347.570], ["TopMetal2", 6321.6, 1347.570],
+  ["TopMetal2", 12.0, 1422.700], ["TopMetal2", 6321.6, 1422.700], ["TopMetal2", 12.0, 1497.830], ["TopMetal2", 6321.6, 1497.830],
+  ["TopMetal2", 12.0, 1572.960], ["TopMetal2", 6321.6, 1572.960],
+]
+sources.VSS = [
+  ["TopMetal2", 12.0, 41.360], ["TopMetal2", 6321.6, 41.360], ["TopMetal2", 12.0, 116.490], ["TopMetal2", 6321.6, 116.490],
+  ["TopMetal2", 12.0, 191.620], ["TopMetal2", 6321.6, 191.620], ["TopMetal2", 12.0, 266.750], ["TopMetal2", 6321.6, 266.750],
+  ["TopMetal2", 12.0, 341.880], ["TopMetal2", 6321.6, 341.880], ["TopMetal2", 12.0, 417.010], ["TopMetal2", 6321.6, 417.010],
+  ["TopMetal2", 12.0, 492.140], ["TopMetal2", 6321.6, 492.140], ["TopMetal2", 12.0, 567.270], ["TopMetal2", 6321.6, 567.270],
+  ["TopMetal2", 12.0, 642.400], ["TopMetal2", 6321.6, 642.400], ["TopMetal2", 12.0, 717.530], ["TopMetal2", 6321.6, 717.530],
+  ["TopMetal2", 12.0, 792.660], ["TopMetal2", 6321.6, 792.660], ["TopMetal2", 12.0, 867.790], ["TopMetal2", 6321.6, 867.790],
+  ["TopMetal2", 12.0, 942.920], ["TopMetal2", 6321.6, 942.920], ["TopMetal2", 12.0, 1018.050], ["TopMetal2", 6321.6, 1018.050],
+  ["TopMetal2", 12.0, 1093.180], ["TopMetal2", 6321.6, 1093.180], ["TopMetal2", 12.0, 1168.310], ["TopMetal2", 6321.6, 1168.310],
+  ["TopMetal2", 12.0, 1243.440], ["TopMetal2", 6321.6, 1243.440], ["TopMetal2", 12.0, 1318.570], ["TopMetal2", 6321.6, 1318.570],
+  ["TopMetal2", 12.0, 1393.700], ["TopMetal2", 6321.6, 1393.700], ["TopMetal2", 12.0, 1468.830], ["TopMetal2", 6321.6, 1468.830],
+  ["TopMetal2", 12.0, 1543.960], ["TopMetal2", 6321.6, 1543.960],
+]
 
 # Port budgets in shift mode, as in the functional one.
 [[timing.port]]

@@ -36,16 +36,32 @@ set_false_path -from [get_clocks core_clk] -through $test_inputs -to [get_clocks
 
 # Copy of hresetn toward core_clk
 # With test_mode free, the pin can bypass its hclk register and reach the
-# core_clk reset synchronizers directly, as it does in test mode. It is
-# asynchronous there like core_rst_n, so it gets a core_clk arrival at the pin
-# and a bound, and its AHB-timed arrival does not apply toward core_clk.
+# core_clk reset synchronizers directly, and every reset pin behind them, as
+# it does in test mode alone. The tester drives it there at the shift pace,
+# so it gets a core_clk arrival at the pin and the shift period, and its
+# AHB-timed arrival does not apply toward core_clk.
 # Sign-off holds test_mode at 0 in the functional mode and hresetn at 1 in the
 # shift mode, where this path does not exist.
 if {![info exists ::env(FLOW_STEP)] || $::env(FLOW_STEP) ne "synthesis"} {
-  set_input_delay {*}$core_outside 0.0 -add_delay [get_ports hresetn]
-  set_max_delay 7.4 -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks core_clk]
+  set_input_delay -clock core_clk 0.0 -add_delay [get_ports hresetn]
+  set_max_delay 40.0 -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks core_clk]
   # Hold on a raw reset has no meaning across its synchronizer.
   set_false_path -hold -from [get_ports hresetn] -to [get_clocks core_clk]
   # The bound above holds toward core_clk instead of the AHB budget.
   set_false_path -setup -from [get_clocks hclk] -through [get_ports hresetn] -to [get_clocks core_clk]
+}
+
+# Raw core reset through the test-mode bypass
+# With test_mode free, core_rst_n also reaches every reset pin behind the
+# synchronizers and strip reset registers through their bypass multiplexers,
+# which the tester drives at the shift pace, so those ways get the shift
+# period. Its way into the synchronizers, the strip reset registers and the
+# engines keeps the bound of one core_clk period from the ports' constraints.
+# Sign-off holds test_mode at 0 in the functional mode and core_rst_n at 1 in
+# the shift mode, where the bypass carries nothing.
+if {![info exists ::env(FLOW_STEP)] || $::env(FLOW_STEP) ne "synthesis"} {
+  set_max_delay 40.0 -ignore_clock_latency -from [get_ports core_rst_n]
+  set_max_delay 7.4 -ignore_clock_latency -from [get_ports core_rst_n] \
+    -to [get_pins {u_engine*/core_rst_n u_core_reset_sync.*/RESET_B u_count_reset_sync.*/RESET_B
+      north_reset_stage*/RESET_B north_reset_stage*/D south_reset_stage*/RESET_B south_reset_stage*/D}]
 }

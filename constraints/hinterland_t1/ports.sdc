@@ -36,8 +36,10 @@ set_output_delay {*}$host_outside -min 0.0 $ahb_outputs
 
 # Core reset
 # core_rst_n is asynchronous and enters through the reset synchronizers, so
-# its wire is bounded to one core_clk period.
-set_input_delay {*}$core_outside 0.0 [get_ports core_rst_n]
+# its wire is bounded to one core_clk period. Its arrival counts from the
+# clock's edge at the port, not from the registers' mean arrival, because
+# the bound ignores clock latency and would otherwise lose the whole tree's.
+set_input_delay -clock core_clk 0.0 [get_ports core_rst_n]
 
 # Synthesis leaves the bounds out and takes the clocks as unrelated, because
 # with a bound on an input every enable keeps its multiplexer and no clock
