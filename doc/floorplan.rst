@@ -22,19 +22,22 @@ Sizes
 -----
 
 Each engine holds five RM_IHPSG13_1P_256x64_c2_bm_bist SRAMs of
-784.48 x 118.78 um. The core is sized so that the standard cells of the first
-synthesis and the SRAMs fill 53% of it.
+784.48 x 118.78 um. The core was sized so that the standard cells of the
+frozen RTL's synthesis and the SRAMs fill 53% of it, and is fixed at these
+figures in ``flow/config_t1_engine.tcl``. The floorplan stage stops if a
+netlist fills the fixed core to more than a point off 53%.
 
 ============================================== ==================
 item                                           value
 ============================================== ==================
 SRAM area, 5 x 93,181 um2                      465,903 um2
-cells at first synthesis                       33,609
-standard-cell area at first synthesis          670,858 um2
-core area at 53%                               2,144,800 um2
-core, width x height                           1,512.5 x 1,421.3 um
-die, width x height                            1,522.1 x 1,436.4 um
-utilization after scan swap and repair         61.7%
+cells at RTL freeze                            34,551
+standard-cell area at RTL freeze               712,947 um2
+core area at 53%                               2,224,245 um2
+core, width x height                           1,539.36 x 1,447.74 um
+die, width x height                            1,548.96 x 1,462.86 um
+utilization at the start                       52.9%
+utilization after routing (engine run 11)      66.1%
 ============================================== ==================
 
 The count is more than twice the plan's 16,000 cells. The register-heavy
@@ -49,7 +52,8 @@ The width exceeds the height by a fixed 94 um so that the top comes out at
 the width to four times the height gives
 ``W - H = (4(N + S + 2my) - 3c - w - 2mx) / 4``, which is 94 um for the values
 in the top's table below. The height then follows from the core area as the
-positive root of ``H(H + 94) = A``.
+positive root of ``H(H + 94) = A``. The frozen core rounds the height up to whole rows
+of 3.78 um and the width to whole sites of 0.48 um.
 
 SRAM column
 -----------
@@ -71,8 +75,8 @@ bank 3        R0          south, into the drain region
 ============= =========== ===================================================
 
 Each pin channel is 160 um high. It holds the capture flop of every read
-data bit, which must sit at its pin, and the buffers that repair puts at the
-SRAM inputs. Every wire of a channel leaves it east, on Metal3 or Metal5,
+data bit, which must sit at its pin, and the bank input registers that drive
+the SRAM inputs, which placement draws toward their pins. Every wire of a channel leaves it east, on Metal3 or Metal5,
 because the SRAMs block the layers below and the partition routes no higher.
 The two SRAMs of a channel use about 406 signal pins, and with the capture
 flops' clocks, scan and the repair buffers about 690 nets cross the mouth of
@@ -106,7 +110,9 @@ south     88    ``out_valid``, ``out_data``, ``out_tag``, ``out_last``,
                 ``out_skipped``, ``out_credit``, ``scan_out``
 ========= ===== ===========================================================
 
-Signals route on Metal2 to Metal5. Metal1 is left to the cells. The grid has
+Signals route on Metal2 to Metal5. Metal1 is left to the cells, and a Metal1
+routing obstruction covers every SRAM and its keep-out, because router wires
+there broke the wide-metal spacing rule M1.e against the SRAM's edge. The grid has
 Metal1 rails under TopMetal1 straps at a pitch of 75.6 um, and Metal5 straps at
 a pitch of 15 um over every SRAM, which cross the SRAM's Metal4 supply pins.
 The supply pins for the top are the TopMetal1 straps.
