@@ -12,8 +12,11 @@ the budgets of the engine's ports. The flow scripts in ``flow/`` find every
 object by query and compute the outlines from these rules, so a change of
 the netlist moves the numbers below until the outline is frozen.
 
-The figures in this guide come from the first synthesis of the full RTL and
-from placement with estimated wires and ideal clocks.
+The engine's sizes come from the synthesis of the frozen RTL, and its
+routed figures from engine run 11. The top's figures come from its routed
+run top_route_3, which read an earlier engine of 1,522.1 x 1,436.4 um, so
+those that depend on the engine will move when the top is built against the
+frozen one.
 
 Engine
 ======
@@ -202,39 +205,89 @@ of each corner, written in ``build/flow/t1_engine/handoff`` with the GDS, the
 netlist, the constraints and a SPEF of each corner. Each Liberty model is
 written in a session that holds that corner alone, from the extracted wires
 scaled as sign-off scales them, and from ``constraints/t1_engine/views.sdc``,
-which sets no driving cell, so that the top adds its own drivers. The views
-in ``build/flow/t1_engine/views`` come from the placed engine and serve the
-top's synthesis and CI, which must not wait for the engine's routing.
+which sets no driving cell, so that the top adds its own drivers. The top
+reads these views. The views in ``build/flow/t1_engine/views`` come from the
+placed engine and serve CI, which must not wait for the engine's routing.
 
 Top
 ===
+
+Sizes
+-----
+
+The top places the four engines west to east in one row, all R0, between a
+north strip and a south strip and beside a west column. The floorplan stage
+reads the engine's outline from its abstract and computes the die by the
+formula given under the engine's sizes, with the core rounded up to whole
+rows and sites. The engine row and the die below are those of top_route_3,
+against the engine of 1,522.1 x 1,436.4 um.
 
 ========================== ========================= ===============================
 item                       size                      holds
 ========================== ========================= ===============================
 engine row                 4 x 1,522.1 um            four engines, all R0, west to
-                                                     east
-channels between engines   25.2 um                   routing and buffers
-west column                150.2 um                  AHB slave, clock and reset
-                                                     entry
-north strip                45.4 um                   input stage, parser, dispatch
-                                                     with its repeaters, core side
-                                                     of the configuration
+                           (top_route_3)             east
+channels between engines   25.2 um                   routing only, blocked to cells
+west column                150.2 um                  AHB slave, both sides of the
+                                                     configuration crossing, clock
+                                                     and reset entry
+north strip                45.4 um                   input stage, parser, dispatch,
+                                                     a band of dispatch repeaters
+                                                     over each engine
 south strip                90.7 um                   merge with its engine buffers
                                                      and repeaters, order queue
 core margins               9.6 um and 9.7 um
 die                        6,333.6 x 1,591.8 um      3.98:1
+                           (top_route_3)
 ========================== ========================= ===============================
 
 The south strip is twice as high as the north strip, because the merge holds
 a four-entry beat buffer for each engine, about 100,000 um2 of cells, and
 these sit in the middle of the strip under the ``cf_`` pins. The merge's
-select then never leaves the middle of the die. The dispatch and merge
-repeaters stay in the middle regions too, so that each repeater's path to its
-engine is a bare wire, which the engine's 3.5 ns port budget covers. The
-units of the middle and the AHB slave in the west column are held in
-placement regions 2,400 um wide. The core-side reset synchronizers are left
-free, so that they settle near the flops that they reset.
+select then never leaves the middle of the die.
+
+Placement
+---------
+
+The input stage, parser and dispatch are held in a placement region 4,000 um
+wide in the middle of the north strip, under the ``cs_`` pins. The merge and
+the order queue are held in a region of the same width in the middle of the
+south strip, over the ``cf_`` pins. The merge's repeaters stay in that region,
+so the path from each engine's ``out_`` port to its repeater is a bare wire,
+which the engine's 3.5 ns port budget covers. Each strip's reset register
+stands in the strip's middle region with its test-mode multiplexer. The AHB
+slave and both sides of the configuration crossing (``u_cfg_cdc``) are held
+in the west column, which leaves the north strip's east-west tracks to the
+record path. The core-side reset synchronizers are left free, so that they
+settle near the flops that they reset.
+
+The dispatch repeaters toward each engine stand in a band of three rows
+(11.34 um) along the north strip's lower edge, over that engine, and the
+north middle region starts above the bands. The record word that the
+engines share then runs along the strip once. With the repeaters in the
+middle, four buses of 66 wires ran side by side toward the outer engines and
+overflowed the strip's east-west tracks. The repeater's path into its engine
+is short, and the long wire is now the one from the parser to the repeaters,
+about 2.5 mm to an outer engine, which must be crossed within one cycle.
+
+The channels between the engines are hard placement blockages over the
+engines' height. A channel gives each vertical layer only about 50 tracks
+between the strips, and port and repair buffers that the legalizer put there
+for want of room in the strips ran their wires up and down it. Every engine
+has a keep-out of 2 um, and every row that runs within 3 um of an engine's
+north or south edge is cut over the engine's length, because its rail on the
+engine's side lies too close to the engine for a via up to a TopMetal1 strap.
+
+Placement puts a buffer on every port except the clocks. The top sets
+``keep_port_buffers``, which moves each port's buffer beside its pin, adds
+it to the placement region under the pin and holds the short net between
+them against repair. Repair still sizes the buffer and buffers the net behind
+it. Without the hold, setup repair took the buffers of ``cs_valid`` and
+``cf_ready`` into the logic behind them, and sign-off found those ports
+driving logic with no buffer between.
+
+Pins and layers
+---------------
 
 ========= ===== ======================================================
 edge      pins  ports
@@ -246,7 +299,137 @@ west      97    AHB, ``core_clk``, ``hclk``, resets, ``scan_en``,
 ========= ===== ======================================================
 
 Signals route on Metal2 to TopMetal1, and TopMetal2 carries only supply. The
-top's TopMetal2 straps land on the engines' TopMetal1 supply pins.
+engines' abstracts block Metal1 to TopMetal1 over their whole outline, so
+every wire of the top runs in the strips, the channels and the west column.
+The strips carry their east-west wires on Metal3 and Metal5 alone, about 100
+tracks a layer in the north strip.
+
+Power grid
+----------
+
+The Metal1 rails of the strips and the west column rise to TopMetal1 straps
+2.2 um wide at a pitch of 75.6 um. TopMetal2 carries the supply across the
+whole die in east-west pairs of a VDD and a VSS strap, each 11 um wide with
+18 um between them, and the straps land on the engines' TopMetal1 supply
+pins. One pair lies in the middle of each strip. The pitch is the one nearest
+75.6 um that puts a whole number of pairs between those two, so that no
+engine height has to be a multiple of the nominal pitch. The width of 11 um
+covers the layer's minimum density of 25%. The grid stage stops if either
+strip lacks a whole TopMetal2 strap of each supply, since that strip's rails
+would then reach the supply only through the west column.
+
+=================================== ===========================
+grid figure (top_route_3)           value
+=================================== ===========================
+TopMetal2 pitch                     75.13 um
+TopMetal2 straps of each supply     21
+TopMetal2 density                   29%
+=================================== ===========================
+
+The north and south neighbours abut, so the chip's TopMetal2 straps continue
+the top's straps across its west and east edges, and every strap is fed at
+both ends, 2.4 um inside the core. The grid stage writes these feed points
+to ``reports/power_sources.toml`` in the top's build folder, and the
+``[power]`` table of ``signoff/hinterland_t1.toml`` holds a copy for
+sign-off's drop check. You must copy the list again whenever the outline or
+the grid moves, as both will with the frozen engine.
+
+In top_route_3 a static drop estimate in the flow read 1.46% on VDD and 1.27%
+on VSS against the top's share of 1.5%, with each engine at the 28.7 mW of
+its own sign-off and the top's cells at a 10% toggle rate on every input
+(35.5 mW). The worst drop lies in the middle of the north strip, whose one
+strap pair is fed from the die's ends. Sign-off's drop check has not been run
+on the top.
+
+Clock tree
+----------
+
+The clock tree stage first removes every placement region. All cells are
+placed by then, and the legalizer keeps a cell out of every region that does
+not hold it, so with the regions kept the tree's buffers for the strips were
+pushed into the channels and the top's registers spread over 3.4 ns of
+latency. The top has no SRAM, so its tree has no SRAM branch. The tree is
+built with at most 8 sinks a leaf and a skew bound of 0.15 ns, as in the
+engine, from sg13g2_buf_2, sg13g2_buf_4 and sg13g2_buf_8.
+
+The tree builder balances the top's registers against each engine's own
+clock latency, which the engine's slow Liberty view gives as the
+``max_clock_tree_path`` of its ``core_clk`` pin. The registers on both sides
+of every engine port then switch together. The stage prints the top's
+register arrivals and, for each engine, the arrival at its clock pin plus the
+latency inside.
+
+=============================================== ===============
+tree figure (top_route_3, slow corner)          value
+=============================================== ===============
+top's ``core_clk`` registers                    4.53 to 4.62 ns
+engines' registers (pin and view)               4.47 to 4.54 ns
+engine's clock pin to its registers (view)      2.11 ns
+``hclk`` skew                                   0.042 ns
+clock buffers                                   877
+=============================================== ===============
+
+The arrival of ``core_rst_n`` counts from the clock's edge at the port, not
+from the registers' mean arrival. Its bound of one ``core_clk`` period ignores
+clock latency, so a reference at the registers would count the whole tree,
+about 4.4 ns, as external delay and take it from the wire. The flow's
+constraints leave ``test_mode`` free, so the raw resets also reach every reset
+pin behind the synchronizers and the strip reset registers through the bypass
+multiplexers. Those paths exist only in test mode, where the tester drives
+the resets at the shift pace, so the flow gives them the shift period of
+40 ns. The path of ``core_rst_n`` into the synchronizers, the strip reset
+registers and the engines keeps the bound of one period. Sign-off's modes fix
+``test_mode`` and do not see these paths.
+
+Hold repair at the top puts delay cells on the ``scan_en`` tree, and the
+stage's trace from each clock gate's test enable back to ``scan_en`` passes
+them as it passes buffers.
+
+Routing
+-------
+
+Global routing cuts Metal2 by 0.2 and Metal3 to TopMetal1 by 0.1. The top has
+no pin channels to protect, and with the engine's cuts the strips kept too
+few tracks for their own wires.
+
+A diode stands beside every input port, beside every input pin of an engine
+and beside every gate that an engine drives. Then no wire across an engine's
+edge rests on the antenna values of its abstract, which the kit's rule deck
+cannot see. A diode on a held port net is joined while the hold
+is lifted for that moment. Antennas are repaired with a margin of 10% below
+the allowed ratios. Every layout stage holds nets to a slew of 0.75 ns. After
+detailed routing, setup and hold are repaired in two rounds on extracted
+wires, with margins of 0.2 ns and 0.05 ns. The rows are then filled with
+plain filler cells.
+
+=================================== =====================================
+routed figure (top_route_3)         value
+=================================== =====================================
+cells, fillers aside                13,972 (302,399 um2)
+antenna diodes                      817, 124 at ports and 693 at the
+                                    engines' edges
+utilization outside the engines     26.1%
+=================================== =====================================
+
+Hand-off views
+--------------
+
+The top reads the routed engine's hand-off views, its abstract LEF and the
+Liberty model of each corner in ``build/flow/t1_engine/handoff``, in
+synthesis and in every layout stage. CI does not route the engine, so it sets
+``TOP_VIEWS_FROM=views`` and the top then reads the placed engine's views in
+``build/flow/t1_engine/views``. The early sign-off of the placed top reads
+the same views with ``-D views=views``. You can point ``ENGINE_RESULTS`` at a
+copy of an engine build.
+
+The routed top writes its own hand-off views in
+``build/flow/hinterland_t1/handoff`` with the engine's script: an abstract
+LEF, a Liberty model of each corner, the netlist, the constraints and a SPEF
+of each corner. Their constraints, ``constraints/hinterland_t1/views.sdc``,
+hold ``test_mode`` at 0, so the resets pass their synchronizers as in
+operation, and set output loads but no driving cell. The top's GDS merges the
+standard cells' layouts and the engine's GDS into one top cell, with the four
+``t1_engine`` instances at their placements.
 
 Scan
 ====
@@ -264,11 +447,13 @@ Running the flow
 ================
 
 ``make engine`` builds the engine to placement and writes its LEF and the
-Liberty of each corner, ``make top`` does the same for the top against those
-views, and each stage reruns only when the content of its inputs changes.
-The engine's views come from the placed engine with ideal clocks and estimated
-wires, so the top's timing rests on an estimate until the engine is routed.
-The SRAM has no view at -40 C, so its -55 C view stands in at the fast corner.
+Liberty of each corner. ``make top`` builds the top to placement against the
+routed engine's hand-off views, so it routes the engine first. With
+``TOP_VIEWS_FROM=views`` the top reads the placed engine's views instead, as
+CI does, and its timing then rests on an engine with ideal clocks and
+estimated wires. Each stage reruns only when the content of its inputs
+changes. The SRAM has no view at -40 C, so its -55 C view stands in at the
+fast corner.
 
 =============================== ================================================
 target                          what it does
@@ -290,4 +475,11 @@ target                          what it does
                                 corners and a picture of the layout
 ``make engine-handoff``         the routed engine's LEF, Liberty of each
                                 corner, netlist, SPEF, constraints and GDS
+``make top-route``              top through clock tree, routing and fill to
+                                its final database and hand-off views, with
+                                the routed timing of both modes at the slow
+                                and fast corners and a picture of the layout
+``make top-gds``                the top's GDS with the engines' layouts merged
+``make top-handoff``            the routed top's LEF, Liberty of each corner,
+                                netlist, SPEF, constraints and GDS
 =============================== ================================================

@@ -39,10 +39,15 @@ run  stage reached                WNS            TNS         hold        overflo
 Top
 ===
 
+Every run of the top read an engine of 1,522.1 x 1,436.4 um and had a die of
+6,333.6 x 1,591.8 um.
+
+Placement
+---------
+
 Each row is one run of the top's flow to placement, against the engine's views from its
 placed database, with ideal clocks and estimated wires at the slow corner. Area is the
 top's own standard cells, and utilization those cells over the core outside the engines.
-The die is 6,333.6 x 1,591.8 um in every run.
 
 ============================= =========== =========== ============ ============ ==============
 run                           WNS         TNS         cell area    utilization  record
@@ -58,3 +63,40 @@ top_place_4, repeat           +1.315 ns   0           234,740 um2  20.2%        
 
 The repeat of top_place_4 ran from the same inputs but for a comment and gave 0.2 ns more,
 so the stages before placement are not repeatable to the picosecond.
+
+Clock tree and routing
+----------------------
+
+Each row is one run of the top's flow past placement, against the hand-off views of the
+routed engine. Slack is setup (WNS, TNS) in functional mode at the slow corner and hold at
+the fast corner, from the flow's own reports unless the row names sign-off, which times the
+engines by their Liberty views. The clock tree rows use estimated wires and give hold over
+both corners, and the routed rows use the flow's extraction scaled as sign-off scales it.
+Overflow counts global routing tracks over the adjusted capacity, and in every run that
+passed global routing each such gcell edge still had free tracks. DRC counts the router's
+violations, since sign-off's DRC has not been run on the top. A figure that the record does
+not give is marked as not recorded.
+
+================================ =========================== ============ ============ ============ ============= ============ ============
+run                              stage reached               WNS          TNS          hold         overflow      DRC          record
+================================ =========================== ============ ============ ============ ============= ============ ============
+regions kept                     clock tree                  -4.28 ns     not recorded not recorded not routed    not run      top_route_1
+regions released                 clock tree                  -0.87 ns     not recorded not recorded not routed    not run      top_route_1
+reset constraints mended         clock tree                  +0.357 ns    0            +0.053 ns    not routed    not run      top_route_1
+engine's layer adjustments       global route, failed        not recorded not recorded not recorded 36,609 tracks not run      top_route_2
+adjustments 0.1, Metal2 0.2      global route, failed        not recorded not recorded not recorded 14,017 tracks not run      top_route_2
+channels closed                  global route, failed        not recorded not recorded not recorded 2,076 tracks  not run      top_route_2
+repeaters along the whole strip  global route, failed        not recorded not recorded not recorded 8,925 tracks  not run      top_route_2
+repeaters over their own engine  global route                not recorded not recorded not recorded 809 tracks    not run      top_route_2
+same, reset bypass bound changed global route, failed        not recorded not recorded not recorded 3,791 tracks  not run      top_route_2
+``u_cfg_cdc`` in the west column final, GDS                  not recorded not recorded not recorded 1,385 tracks  0            top_route_2
+same                             sign-off electrical, failed not recorded not recorded not recorded                            top_route_3
+port buffers at their pins       sign-off slack              +0.175 ns    not recorded +0.070 ns    206 tracks    not recorded top_route_3
+final                            final, GDS, hand-off views  +0.910 ns    0            +0.066 ns    588 tracks    0            top_route_3
+final                            sign-off slack, electrical  +0.915 ns    0            +0.065 ns                               top_route_3
+================================ =========================== ============ ============ ============ ============= ============ ============
+
+The sign-off electrical failure of the run with ``u_cfg_cdc`` in the west column was two
+ports (``cs_valid``, ``cf_ready``) that met logic with no buffer between. The final run
+passed 19 of 19 electrical checks, had no antenna violation, and holds 13,972 cells besides
+fillers (302,399 um2), 26.1% of the core outside the engines.
