@@ -1,6 +1,6 @@
 # Layout checks beyond sign-off
 
-.PHONY: check-ir-sum check-ir-sum-fault check-current check-current-fault check-top-floorplan check-top-floorplan-fault
+.PHONY: check-power-sources check-power-sources-fault check-ir-sum check-ir-sum-fault check-current check-current-fault check-top-floorplan check-top-floorplan-fault
 
 CHECKS := build/checks
 
@@ -108,3 +108,19 @@ check-top-floorplan-fault:
 	  || { grep "top floorplan check" $$log; echo "top floorplan fault test: FAIL, a planted fault was missed or another failure came up"; exit 1; }
 	@grep "miss:" $(CHECKS)/top_floorplan_fault/check.log
 	@echo "top floorplan fault test: PASS"
+
+# Compare the sign-off configuration's feed points with the top's grid
+# The grid stage writes the points of its straps, and the configuration must
+# hold the same list.
+TOP_POWER_SOURCES ?= $(BUILD)/hinterland_t1/reports/power_sources.toml
+check-power-sources: $(BUILD)/hinterland_t1/$(OUTPUT_power)
+	@python3 scripts/check_power_sources.py --config signoff/hinterland_t1.toml --layout $(TOP_POWER_SOURCES)
+
+# The same check must fail when one point of the grid moves
+check-power-sources-fault: $(BUILD)/hinterland_t1/$(OUTPUT_power)
+	@mkdir -p $(CHECKS)/power_sources
+	@python3 tests/power_sources/move_point.py $(TOP_POWER_SOURCES) $(CHECKS)/power_sources/moved.toml
+	@if python3 scripts/check_power_sources.py --config signoff/hinterland_t1.toml \
+	    --layout $(CHECKS)/power_sources/moved.toml > $(CHECKS)/power_sources/check.log 2>&1; then \
+	  cat $(CHECKS)/power_sources/check.log; echo "power sources fault test: FAIL, the moved point passed"; exit 1; \
+	else grep "miss:" $(CHECKS)/power_sources/check.log; echo "power sources fault test: PASS"; fi

@@ -65,6 +65,9 @@ step early_top signoff run signoff/hinterland_t1.toml -D views=views --early bui
 step floorplan make check-floorplan
 step floorplan_fault make check-floorplan-fault
 
+# Top supply feed points against the configuration, and a moved point that must be caught
+step power_sources make check-power-sources check-power-sources-fault
+
 # Top floorplan, channels and port latencies, and a bad input that it must catch
 step top_floorplan make check-top-floorplan check-top-floorplan-fault TOP_FLOORPLAN_DB=build/flow/hinterland_t1/5_scan_stitch.odb
 
