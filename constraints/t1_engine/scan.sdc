@@ -19,6 +19,8 @@ set_input_delay {*}$outside -min 0.0 [get_ports {scan_en test_mode}]
 # Shift rate
 # The scan outputs are read only while shifting at 25 MHz, so under a faster
 # clock they are timed over the 40 ns shift period, with hold on the same edge.
+# The scan shift simulation asserts that each chain's output is read only
+# with scan_en at 1 and one shift period apart.
 set shift_cycles [expr {int(40.0 / [get_property [get_clocks core_clk] period])}]
 if {$shift_cycles > 1} {
   set_multicycle_path -setup $shift_cycles -to [get_ports {scan_out[*]}]

@@ -39,7 +39,7 @@ endef
 define shift
 	@echo "scan: shifting $(1) in $(2)"
 	@start=$$(date +%s); \
-	  $(call run_sim,$(SIM_NETLIST),$(1),$(2),$(MODELS) $(3) $(HERE)/scan_chain_check.sv $(HERE)/$(1).sv,$(2)/sim.log); \
+	  $(call run_sim,$(SIM_NETLIST) $(SHIFT_DEFINES),$(1),$(2),$(MODELS) $(3) $(HERE)/scan_chain_check.sv $(HERE)/$(1).sv,$(2)/sim.log); \
 	  status=$$?; grep "^scan:" $(2)/sim.log; \
 	  echo "scan: $(1) ran $$(( $$(date +%s) - start )) s, exit $$status"; \
 	  if [ $$status -eq 0 ] && grep -q "^SCAN PASS" $(2)/sim.log; then echo "scan: $(1) PASS"; \
@@ -47,6 +47,7 @@ define shift
 endef
 
 SHELL := /bin/bash
+SHIFT_DEFINES ?=
 
 engine:
 	$(call need,$(ENGINE_NETLIST) $(MODELS))
@@ -60,7 +61,7 @@ top: engine
 	$(call trace,$(TOP_NETLIST),hinterland_t1,$(BUILD)/hinterland_t1,--block t1_engine=$(BUILD)/t1_engine/chains.json)
 	$(call shift,tb_scan_top,$(BUILD)/hinterland_t1,$(ENGINE_NETLIST) $(TOP_NETLIST))
 
-fault: fault-broken fault-scan-enable
+fault: fault-broken fault-scan-enable fault-shift-rate
 
 # A chain cut in the middle must stop the trace, and fail the shift that
 # expects the good lengths.
@@ -98,6 +99,19 @@ fault-scan-enable: engine
 	@grep -q "chain 1, [0-9]* flops, [1-9][0-9]* errors" $(BUILD)/fault_scan_enable/sim.log \
 	  || { echo "scan: fault-scan-enable FAIL, chain 1 shows no error"; exit 1; }
 	@echo "scan: fault-scan-enable PASS, the flop without scan enable was caught"
+
+# A shift faster than the shift period must break the checkers' read-rate
+# assertion, which the multicycle paths to scan_out rely on.
+fault-shift-rate: engine
+	@mkdir -p $(BUILD)/fault_shift_rate
+	@cp $(BUILD)/t1_engine/chains.svh $(BUILD)/fault_shift_rate/chains.svh
+	@if $(MAKE) --no-print-directory -f $(HERE)/Makefile shift-only SHIFT_TOP=tb_scan_engine \
+	    SHIFT_DIR=$(BUILD)/fault_shift_rate SHIFT_FILES=$(ENGINE_NETLIST) SHIFT_DEFINES=-DSCAN_PERIOD=20.0 \
+	    > $(BUILD)/fault_shift_rate/shift.log 2>&1; then \
+	  echo "scan: fault-shift-rate FAIL, a 20 ns shift passed"; exit 1; fi
+	@grep -m1 "under the shift period" $(BUILD)/fault_shift_rate/sim.log \
+	  || { echo "scan: fault-shift-rate FAIL, the read-rate assertion did not fire"; exit 1; }
+	@echo "scan: fault-shift-rate PASS, the fast shift was caught"
 
 # One shift on prepared chains, for the fault cases
 .PHONY: shift-only

@@ -4,16 +4,22 @@ module scan_chain_check #(
   parameter int CHAIN = 0,
   parameter int LENGTH = 1,
   parameter bit INVERSION = 1'b0,
-  parameter int PATTERN = 512
+  parameter int PATTERN = 512,
+  parameter real SHIFT_PERIOD = 40.0
 ) (
   input  logic clock,
+  input  logic scan_en,
   output logic scan_in,
   input  logic scan_out,
   output logic done,
   output int   errors
 );
 
+  timeunit 1ns;
+  timeprecision 1ps;
+
   bit pattern [LENGTH + PATTERN];
+  realtime last_read;
   bit [31:0] lfsr;
   int shifts;
   logic expected;
@@ -35,6 +41,15 @@ module scan_chain_check #(
       pattern[index] = lfsr[0];
       scan_in = lfsr[0];
       lfsr = {1'b0, lfsr[31:1]} ^ (lfsr[0] ? 32'h8020_0003 : 32'h0);
+
+      // Read scan_out only while shifting and one shift period apart, which
+      // the multicycle paths to scan_out in the constraints rely on
+      assert (scan_en === 1'b1)
+        else $error("scan: chain %0d read with scan_en at %b", CHAIN, scan_en);
+      assert (index == 0 || $realtime - last_read >= SHIFT_PERIOD)
+        else $error("scan: chain %0d read %0.1f ns after the last read, under the shift period of %0.1f ns",
+                    CHAIN, $realtime - last_read, SHIFT_PERIOD);
+      last_read = $realtime;
 
       // Check what the last flop holds after this many shifts
       if (shifts < LENGTH) begin

@@ -6,7 +6,12 @@ module tb_scan_engine;
 
   `include "chains.svh"
 
-  localparam real PERIOD = 40.0;
+  // Shift period, shortened only by the shift-rate fault case
+`ifndef SCAN_PERIOD
+`define SCAN_PERIOD 40.0
+`endif
+  localparam real PERIOD = `SCAN_PERIOD;
+  logic scan_en = 1'b1;
 
   logic core_clk = 1'b0;
   logic [3:0] scan_in;
@@ -31,7 +36,7 @@ module tb_scan_engine;
     .out_last(),
     .out_skipped(),
     .out_credit(1'bx),
-    .scan_en(1'b1),
+    .scan_en(scan_en),
     .test_mode(1'b1),
     .scan_in(scan_in),
     .scan_out(scan_out)
@@ -46,6 +51,7 @@ module tb_scan_engine;
       .INVERSION(CHAIN_INVERSION[chain])
     ) u_check (
       .clock(core_clk),
+      .scan_en(scan_en),
       .scan_in(scan_in[chain]),
       .scan_out(scan_out[chain]),
       .done(done[chain]),
