@@ -34,6 +34,7 @@ run  stage reached                WNS            TNS         hold        overflo
 10   sign-off slack, electrical   -0.367 ns      -1.296 ns   +0.041 ns                                                              engine_signoff
 11   final, GDS, hand-off views   +0.359 ns      0           +0.041 ns   4,734 tracks            0        66.1%                     engine_bank_stage
 11   sign-off slack, drc, rtl     +0.301 ns      0           +0.042 ns                           0                                  engine_bank_stage
+12   whole sign-off, PASS         +0.301 ns      0           +0.042 ns   4,734 tracks            0        66.1%                     engine_signoff_pass
 ==== ============================ ============== =========== =========== ======================= ======== ========================= ================================
 
 Top
