@@ -240,6 +240,24 @@ foreach {direction pins} [list into $into out_of $out_of] {
   }
 }
 
+# Leave the core_clk port budgets to the top's sign-off
+# They count from the mean clock arrival at the registers, which the flat
+# netlist takes over the engines' registers too and the top's sign-off over
+# its own alone, so the flat netlist moves their reference by the engines'
+# earlier clock. Their paths stay in the reports above and out of the verdict.
+set budget_inputs [get_ports {cs_valid cs_data[*] cs_last cf_ready scan_in[*] scan_en test_mode}]
+set budget_outputs [get_ports {cs_ready cf_* scan_out[*]}]
+puts [format "flat timing: with the port budgets, setup %.3f ns and hold %.3f ns" $setup_wns $hold_wns]
+set_false_path -from $budget_inputs
+set_false_path -to $budget_outputs
+set setup_wns [sta::worst_slack -max]
+set setup_tns [sta::total_negative_slack -max]
+set hold_wns [sta::worst_slack -min]
+set hold_tns [sta::total_negative_slack -min]
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3 > $out/judged.txt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 >> $out/judged.txt
+puts [format "flat timing: without them, setup %.3f ns and hold %.3f ns" $setup_wns $hold_wns]
+
 # Report the core_clk arrival at the engines' registers against the top's
 set file [open $out/clock_arrival.txt w]
 puts $file [format "%-12s %9s %9s %9s %9s %9s" group registers min_ns mean_ns max_ns spread_ns]
