@@ -47,6 +47,11 @@ set engine_repeaters {u_dispatch\.g_engine\[%d\]\.(repeat_|u_forward_gate)}
 set north_middle_registers {north_reset_stage}
 set south_middle_registers {south_reset_stage}
 
+# Tied reset pins
+# Each reset pin that synthesis ties off gets a tie cell of its own in its
+# flop's region, so that no constant net spans the die.
+set split_reset_ties 1
+
 # Pins
 set pin_layer_vertical Metal4
 set pin_layer_horizontal Metal3
@@ -64,6 +69,10 @@ set keep_port_buffers 1
 # Timing-driven placement left chains of up to 60 buffers, many of them a few
 # microns apart, on the long strip nets, so they are taken out before repair.
 set remove_buffer_chains 1
+# The regions are released once timing-driven placement has set the units.
+# Kept through repair, they pushed its buffers to the strips' ends, far from
+# their nets, and the long wires drew 15,933 buffers that no longer fitted.
+set release_regions_before_repair 1
 
 # Scan
 # Chains 0 to 3 run through the engines, chain 4 holds the top's core_clk
@@ -115,7 +124,10 @@ set guarded_blocks {t1_engine}
 
 # Detailed routing
 set route_time_limit 3600
-set routed_setup_margin 0.2
+# Sign-off read the record word's 2.5 mm run from the parser to the east
+# repeaters 0.4 ns slower than the flow's extraction, so repair on routed
+# wires keeps that much more in hand.
+set routed_setup_margin 0.6
 set routed_hold_margin 0.05
 set routed_repair_rounds 2
 

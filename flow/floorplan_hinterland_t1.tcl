@@ -179,6 +179,15 @@ foreach register [concat $north_middle_registers $south_middle_registers] {
 keep_in west_column [lmap unit $west_units { string cat $unit {[./]} }] \
   [list $core_left $core_bottom [expr {$core_left + $west_column}] $core_top]
 
+# Give every reset pin that is tied off a tie cell of its own
+# Synthesis ties the reset pins of all data-only flops to one tie cell, a net
+# of 2,511 pins across the whole die. Placement buffered it into a tree whose
+# buffers belonged to no region and stood at the strips' ends, up to 2.5 mm
+# from the flops. Each new tie cell joins the region of its flop.
+if {$split_reset_ties} {
+  repair_tie_fanout sg13g2_tiehi/L_HI
+}
+
 # Add the units' logic that synthesis moved to the top level to their regions
 # Synthesis hoists some of the header check and merge logic out of its units.
 # Left free, those gates settled up to 1.3 mm from the region and in the

@@ -167,6 +167,23 @@ if {[info exists keep_port_buffers] && $keep_port_buffers} {
   puts "place: $held port buffers put at their pins, with their port nets held against repair"
 }
 
+# Release the placement regions before repair
+# A level that sets release_regions_before_repair has its regions taken off
+# here, after timing-driven placement has set its units. The legalizer keeps a
+# cell out of every region that does not hold it, so repair buffers would
+# otherwise stand outside the regions, far from the nets that they serve.
+if {[info exists release_regions_before_repair] && $release_regions_before_repair} {
+  set released 0
+  foreach region [$block getRegions] {
+    foreach inst [$region getRegionInsts] {
+      $region removeInst $inst
+    }
+    odb::dbRegion_destroy $region
+    incr released
+  }
+  puts "place: $released placement regions released before repair"
+}
+
 # Repair slew, load and fanout
 # This also builds the buffer tree of scan_en.
 repair_design

@@ -34,30 +34,30 @@ report = "build/signoff/t1_engine/report.json"
 # folder, which must replace it whenever the outline or the grid moves.
 [power]
 sources.VDD = [
-  ["TopMetal2", 12.0, 70.360], ["TopMetal2", 6321.6, 70.360], ["TopMetal2", 12.0, 145.490], ["TopMetal2", 6321.6, 145.490],
-  ["TopMetal2", 12.0, 220.620], ["TopMetal2", 6321.6, 220.620], ["TopMetal2", 12.0, 295.750], ["TopMetal2", 6321.6, 295.750],
-  ["TopMetal2", 12.0, 370.880], ["TopMetal2", 6321.6, 370.880], ["TopMetal2", 12.0, 446.010], ["TopMetal2", 6321.6, 446.010],
-  ["TopMetal2", 12.0, 521.140], ["TopMetal2", 6321.6, 521.140], ["TopMetal2", 12.0, 596.270], ["TopMetal2", 6321.6, 596.270],
-  ["TopMetal2", 12.0, 671.400], ["TopMetal2", 6321.6, 671.400], ["TopMetal2", 12.0, 746.530], ["TopMetal2", 6321.6, 746.530],
-  ["TopMetal2", 12.0, 821.660], ["TopMetal2", 6321.6, 821.660], ["TopMetal2", 12.0, 896.790], ["TopMetal2", 6321.6, 896.790],
-  ["TopMetal2", 12.0, 971.920], ["TopMetal2", 6321.6, 971.920], ["TopMetal2", 12.0, 1047.050], ["TopMetal2", 6321.6, 1047.050],
-  ["TopMetal2", 12.0, 1122.180], ["TopMetal2", 6321.6, 1122.180], ["TopMetal2", 12.0, 1197.310], ["TopMetal2", 6321.6, 1197.310],
-  ["TopMetal2", 12.0, 1272.440], ["TopMetal2", 6321.6, 1272.440], ["TopMetal2", 12.0, 1347.570], ["TopMetal2", 6321.6, 1347.570],
-  ["TopMetal2", 12.0, 1422.700], ["TopMetal2", 6321.6, 1422.700], ["TopMetal2", 12.0, 1497.830], ["TopMetal2", 6321.6, 1497.830],
-  ["TopMetal2", 12.0, 1572.960], ["TopMetal2", 6321.6, 1572.960],
+  ["TopMetal2", 12.0, 70.360], ["TopMetal2", 6429.1, 70.360], ["TopMetal2", 12.0, 146.810], ["TopMetal2", 6429.1, 146.810],
+  ["TopMetal2", 12.0, 223.260], ["TopMetal2", 6429.1, 223.260], ["TopMetal2", 12.0, 299.710], ["TopMetal2", 6429.1, 299.710],
+  ["TopMetal2", 12.0, 376.160], ["TopMetal2", 6429.1, 376.160], ["TopMetal2", 12.0, 452.610], ["TopMetal2", 6429.1, 452.610],
+  ["TopMetal2", 12.0, 529.060], ["TopMetal2", 6429.1, 529.060], ["TopMetal2", 12.0, 605.510], ["TopMetal2", 6429.1, 605.510],
+  ["TopMetal2", 12.0, 681.960], ["TopMetal2", 6429.1, 681.960], ["TopMetal2", 12.0, 758.410], ["TopMetal2", 6429.1, 758.410],
+  ["TopMetal2", 12.0, 834.860], ["TopMetal2", 6429.1, 834.860], ["TopMetal2", 12.0, 911.310], ["TopMetal2", 6429.1, 911.310],
+  ["TopMetal2", 12.0, 987.760], ["TopMetal2", 6429.1, 987.760], ["TopMetal2", 12.0, 1064.210], ["TopMetal2", 6429.1, 1064.210],
+  ["TopMetal2", 12.0, 1140.660], ["TopMetal2", 6429.1, 1140.660], ["TopMetal2", 12.0, 1217.110], ["TopMetal2", 6429.1, 1217.110],
+  ["TopMetal2", 12.0, 1293.560], ["TopMetal2", 6429.1, 1293.560], ["TopMetal2", 12.0, 1370.010], ["TopMetal2", 6429.1, 1370.010],
+  ["TopMetal2", 12.0, 1446.460], ["TopMetal2", 6429.1, 1446.460], ["TopMetal2", 12.0, 1522.910], ["TopMetal2", 6429.1, 1522.910],
+  ["TopMetal2", 12.0, 1599.360], ["TopMetal2", 6429.1, 1599.360],
 ]
 sources.VSS = [
-  ["TopMetal2", 12.0, 41.360], ["TopMetal2", 6321.6, 41.360], ["TopMetal2", 12.0, 116.490], ["TopMetal2", 6321.6, 116.490],
-  ["TopMetal2", 12.0, 191.620], ["TopMetal2", 6321.6, 191.620], ["TopMetal2", 12.0, 266.750], ["TopMetal2", 6321.6, 266.750],
-  ["TopMetal2", 12.0, 341.880], ["TopMetal2", 6321.6, 341.880], ["TopMetal2", 12.0, 417.010], ["TopMetal2", 6321.6, 417.010],
-  ["TopMetal2", 12.0, 492.140], ["TopMetal2", 6321.6, 492.140], ["TopMetal2", 12.0, 567.270], ["TopMetal2", 6321.6, 567.270],
-  ["TopMetal2", 12.0, 642.400], ["TopMetal2", 6321.6, 642.400], ["TopMetal2", 12.0, 717.530], ["TopMetal2", 6321.6, 717.530],
-  ["TopMetal2", 12.0, 792.660], ["TopMetal2", 6321.6, 792.660], ["TopMetal2", 12.0, 867.790], ["TopMetal2", 6321.6, 867.790],
-  ["TopMetal2", 12.0, 942.920], ["TopMetal2", 6321.6, 942.920], ["TopMetal2", 12.0, 1018.050], ["TopMetal2", 6321.6, 1018.050],
-  ["TopMetal2", 12.0, 1093.180], ["TopMetal2", 6321.6, 1093.180], ["TopMetal2", 12.0, 1168.310], ["TopMetal2", 6321.6, 1168.310],
-  ["TopMetal2", 12.0, 1243.440], ["TopMetal2", 6321.6, 1243.440], ["TopMetal2", 12.0, 1318.570], ["TopMetal2", 6321.6, 1318.570],
-  ["TopMetal2", 12.0, 1393.700], ["TopMetal2", 6321.6, 1393.700], ["TopMetal2", 12.0, 1468.830], ["TopMetal2", 6321.6, 1468.830],
-  ["TopMetal2", 12.0, 1543.960], ["TopMetal2", 6321.6, 1543.960],
+  ["TopMetal2", 12.0, 41.360], ["TopMetal2", 6429.1, 41.360], ["TopMetal2", 12.0, 117.810], ["TopMetal2", 6429.1, 117.810],
+  ["TopMetal2", 12.0, 194.260], ["TopMetal2", 6429.1, 194.260], ["TopMetal2", 12.0, 270.710], ["TopMetal2", 6429.1, 270.710],
+  ["TopMetal2", 12.0, 347.160], ["TopMetal2", 6429.1, 347.160], ["TopMetal2", 12.0, 423.610], ["TopMetal2", 6429.1, 423.610],
+  ["TopMetal2", 12.0, 500.060], ["TopMetal2", 6429.1, 500.060], ["TopMetal2", 12.0, 576.510], ["TopMetal2", 6429.1, 576.510],
+  ["TopMetal2", 12.0, 652.960], ["TopMetal2", 6429.1, 652.960], ["TopMetal2", 12.0, 729.410], ["TopMetal2", 6429.1, 729.410],
+  ["TopMetal2", 12.0, 805.860], ["TopMetal2", 6429.1, 805.860], ["TopMetal2", 12.0, 882.310], ["TopMetal2", 6429.1, 882.310],
+  ["TopMetal2", 12.0, 958.760], ["TopMetal2", 6429.1, 958.760], ["TopMetal2", 12.0, 1035.210], ["TopMetal2", 6429.1, 1035.210],
+  ["TopMetal2", 12.0, 1111.660], ["TopMetal2", 6429.1, 1111.660], ["TopMetal2", 12.0, 1188.110], ["TopMetal2", 6429.1, 1188.110],
+  ["TopMetal2", 12.0, 1264.560], ["TopMetal2", 6429.1, 1264.560], ["TopMetal2", 12.0, 1341.010], ["TopMetal2", 6429.1, 1341.010],
+  ["TopMetal2", 12.0, 1417.460], ["TopMetal2", 6429.1, 1417.460], ["TopMetal2", 12.0, 1493.910], ["TopMetal2", 6429.1, 1493.910],
+  ["TopMetal2", 12.0, 1570.360], ["TopMetal2", 6429.1, 1570.360],
 ]
 
 # Port budgets in shift mode, as in the functional one.
