@@ -649,3 +649,23 @@ enable takes ``scan_en``. In ``test_mode``
 the reset synchronizers and the strip reset registers are bypassed, so the tester holds
 the resets at the pins. Shift runs both clocks at 25 MHz with ``scan_en`` and
 ``test_mode`` at 1.
+
+RTL freeze
+==========
+
+The RTL is frozen. Its last change registers each bank's SRAM inputs beside the SRAM,
+because the routed engine missed setup into the SRAM pins at sign-off. From the freeze
+on, an RTL change needs a reason from a report, a review finding or a failing test, and
+its run record names that reason.
+
+The outlines follow from the frozen RTL and are fixed in the floorplan settings, so that
+a netlist that no longer fits stops the floorplan stage instead of moving the outline.
+
+========== ============================ ============================ =======================
+level      core                         die                          rule
+========== ============================ ============================ =======================
+t1_engine  1,539.36 x 1,447.74 um       1,548.96 x 1,462.86 um       cells and SRAMs at 53%
+top        6,421.92 x 1,598.94 um       6,441.12 x 1,618.26 um       four engines, 3.98:1
+========== ============================ ============================ =======================
+
+*Floorplan* gives how each figure is derived.

@@ -1,9 +1,14 @@
 # Top floorplan settings
 
-# Outline
+# Outline, fixed at RTL freeze
 # Four engines in a row between a west column and the north and south strips
-# make a die of about 4:1.
+# make a die of about 4:1. The core follows from the engine's frozen outline
+# of 1,548.96 x 1,462.86 um and the widths below, rounded up to whole sites
+# and rows, and the floorplan stops if the engine's abstract has another size.
 set engines {u_engine0 u_engine1 u_engine2 u_engine3}
+set frozen_engine {1548.96 1462.86}
+set core_width 6421.92
+set core_height 1598.94
 set engine_channel 25.2
 set west_column 150.24
 set north_strip 45.36

@@ -11,17 +11,23 @@ read_verilog $build/synth/netlist.v
 link_design $design
 read_constraints
 
-# Outline from the engine's abstract
+# Check the engine's abstract against the frozen outline
 set db [ord::get_db]
 set engine_master [$db findMaster t1_engine]
 set engine_width [ord::dbu_to_microns [$engine_master getWidth]]
 set engine_height [ord::dbu_to_microns [$engine_master getHeight]]
-set core_width [expr {$west_column + 4 * $engine_width + 3 * $engine_channel}]
-set core_height [expr {$south_strip + $engine_height + $north_strip}]
-set row 3.78
-set site 0.48
-set core_width [expr {ceil($core_width / $site) * $site}]
-set core_height [expr {ceil($core_height / $row) * $row}]
+if {abs($engine_width - [lindex $frozen_engine 0]) > 0.005 || abs($engine_height - [lindex $frozen_engine 1]) > 0.005} {
+  error [format "floorplan: the engine's abstract is %.2f x %.2f um, not the frozen %.2f x %.2f um" \
+    $engine_width $engine_height {*}$frozen_engine]
+}
+set needed_width [expr {$west_column + 4 * $engine_width + 3 * $engine_channel}]
+set needed_height [expr {$south_strip + $engine_height + $north_strip}]
+if {$core_width < $needed_width || $core_height < $needed_height} {
+  error [format "floorplan: the frozen core of %.2f x %.2f um is below the %.2f x %.2f um that the engines and strips need" \
+    $core_width $core_height $needed_width $needed_height]
+}
+
+# Outline
 set die_width [expr {$core_width + 2 * $core_margin_x}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]
 puts [format "floorplan: engine %.2f x %.2f um, die %.2f x %.2f um, aspect %.2f" \
@@ -140,6 +146,7 @@ set engine_bottom [expr {$core_bottom + $south_strip}]
 set engine_top [expr {$engine_bottom + $engine_height}]
 set middle [expr {$die_width / 2.0}]
 
+set row 3.78
 set row_origin [ord::dbu_to_microns [[$block getCoreArea] yMin]]
 set first_row [expr {$row_origin + ceil(($engine_top + $engine_halo - $row_origin) / $row) * $row}]
 set band_top [expr {$first_row + $repeater_rows * $row}]

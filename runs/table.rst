@@ -95,7 +95,18 @@ same                             sign-off electrical, failed not recorded not re
 port buffers at their pins       sign-off slack              +0.175 ns    not recorded +0.070 ns    206 tracks    not recorded top_route_3
 final                            final, GDS, hand-off views  +0.910 ns    0            +0.066 ns    588 tracks    0            top_route_3
 final                            sign-off slack, electrical  +0.915 ns    0            +0.065 ns                               top_route_3
+frozen engine                    placement, failed           not recorded not recorded not recorded not routed    not run      top_route_4
+regions released before repair   placement                   +1.146 ns    0            not recorded not routed    not run      top_route_4
+routed margin 0.2                sign-off slack, failed      -0.424 ns    -0.424 ns    +0.067 ns                               top_route_5
+routed margin 0.6                final, GDS, hand-off views  +0.310 ns    0            not recorded 202 tracks    0            top_route_5
+routed margin 0.6                sign-off slack, electrical  +0.267 ns    0            +0.066 ns                               top_route_5
 ================================ =========================== ============ ============ ============ ============= ============ ============
+
+The runs of top_route_4 and top_route_5 read the engine of RTL freeze, of 1,548.96 x
+1,462.86 um, and the top's die is then 6,441.12 x 1,618.26 um. The first of them failed
+detailed placement 43,505 sites short, because repair buffers stood outside the regions
+that kept the strips' logic in place; releasing the regions before repair cut the repair
+from 15,933 buffers to 2,523.
 
 The sign-off electrical failure of the run with ``u_cfg_cdc`` in the west column was two
 ports (``cs_valid``, ``cf_ready``) that met logic with no buffer between. The final run
