@@ -4,7 +4,7 @@ include flow/config.mk
 include tools/tools.mk
 include scripts/checks.mk
 
-.PHONY: all engine engine-route engine-handoff top top-route top-gds top-handoff ci ci-place ci-equivalence early-defs check-floorplan check-floorplan-fault FORCE
+.PHONY: all engine engine-route engine-handoff top top-route top-gds top-handoff signoff ci ci-place ci-equivalence early-defs check-floorplan check-floorplan-fault FORCE
 .DELETE_ON_ERROR:
 
 all: engine top
@@ -188,6 +188,10 @@ ci-equivalence: $(ENGINE)/$(OUTPUT_scan_stitch)
 # CI: every check that runs at a landing, counted by scripts/ci.sh
 ci:
 	scripts/ci.sh
+
+# Both levels to GDS, their whole sign-offs and the project's own checks
+signoff:
+	scripts/signoff.sh
 
 # DEFs for the early sign-off of each level
 early-defs: $(ENGINE)/$(OUTPUT_scan_stitch) $(TOP)/$(OUTPUT_scan_stitch)
