@@ -117,6 +117,23 @@ scheme = "qualified"
 from = ["u_cfg_cdc.control_hold", "u_cfg_cdc.status_hold"]
 reason = "CONTROL and the status snapshot are held while their toggle crosses, and are taken only behind the synchronized toggle"
 
+# The AHB slave never waits and never answers with an error, so both of
+# these outputs are constant, as the interface states.
+[[allow]]
+what = "constant_output"
+names = ["hreadyout", "hresp"]
+reason = "every transfer takes no wait state and ends OKAY"
+
+# Only CONTROL is writable, in bits 0 and 7:4, and transfers are word-aligned
+# with NONSEQ and SEQ told apart from IDLE and BUSY by htrans[1] alone.
+[[allow]]
+what = "unread_input"
+names = ["haddr[0]", "haddr[1]", "htrans[0]", "hwdata[1]", "hwdata[2]", "hwdata[3]",
+  "hwdata[8]", "hwdata[9]", "hwdata[10]", "hwdata[11]", "hwdata[12]", "hwdata[13]", "hwdata[14]", "hwdata[15]",
+  "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]",
+  "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "address bits 1:0 are ignored, htrans[1] alone starts a transfer, and the other bits of CONTROL are reserved"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
