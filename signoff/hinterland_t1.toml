@@ -88,22 +88,26 @@ name = "shift"
 sdc = ["constraints/hinterland_t1/shift.sdc", "constraints/hinterland_t1/scan.sdc"]
 
 # In test mode the reset synchronizers are bypassed, so scan controls the resets from the pins.
+# The shift mode holds core_rst_n and hresetn at 1, so no reset crosses there.
+# Each engine takes core_rst_n at its pin and releases it through its own
+# synchronizer, which the engine's sign-off judges as a reset crossing.
 [[crossing]]
 scheme = "other"
-from = ["core_rst_n", "hresetn"]
-modes = ["shift"]
-reason = "test mode bypasses the reset synchronizers"
+from = ["core_rst_n"]
+to = ["u_engine0.core_rst_n", "u_engine1.core_rst_n", "u_engine2.core_rst_n", "u_engine3.core_rst_n"]
+modes = ["func"]
+reason = "each engine releases core_rst_n through its own synchronizer, judged by the engine's sign-off"
 
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
 modes = ["func"]
-reason = "asynchronous core reset, released through the top's and each engine's synchronizer"
+reason = "asynchronous core reset, released through the top's synchronizers and strip reset registers"
 
 [[crossing]]
 scheme = "reset"
 from = ["host_reset_held"]
-to = ["u_host_reset_sync.*", "u_count_reset_sync.*", "u_cfg_cdc.*"]
+to = ["u_host_reset_sync.*", "u_count_reset_sync.*"]
 modes = ["func"]
 reason = "the copy of the AHB reset toward core_clk starts at an hclk register and is released through its own synchronizers"
 

@@ -26,8 +26,8 @@ module hinterland_t1_tb;
   // Ports
   logic        core_clk = 1'b0;
   logic        hclk = 1'b0;
-  logic        core_rst_n = 1'b0;
-  logic        hresetn = 1'b0;
+  logic        core_rst_n = 1'b1;
+  logic        hresetn = 1'b1;
   logic        cs_valid = 1'b0;
   logic        cs_ready;
   logic [63:0] cs_data = 64'd0;
@@ -98,6 +98,16 @@ module hinterland_t1_tb;
     forever begin
       #(core_period / 2.0) core_clk = ~core_clk;
     end
+  end
+
+  // Assert both resets just after time 0, as at power-up
+  // Every asynchronous reset then sees a falling edge before the first clock
+  // edge, which a level held from time 0 does not give, so that no register
+  // runs from its random start state while its reset is low.
+  initial begin
+    #0.001;
+    core_rst_n = 1'b0;
+    hresetn = 1'b0;
   end
 
   // Start hclk out of phase with core_clk
