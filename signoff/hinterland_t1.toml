@@ -143,3 +143,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps the top's flops for scan flops and stitches chains 4 and 5 after global placement"
+
+# The design-rule deck leaves the kit's extra rules out of a design of over
+# 10,000 cells, as a release does, and as the engine's run does.
+[decks]
+extra_rules = false
