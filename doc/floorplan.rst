@@ -14,9 +14,8 @@ the netlist moves the numbers below until the outline is frozen.
 
 The engine's sizes come from the synthesis of the frozen RTL, and its
 routed figures from engine run 11. The top's figures come from its routed
-run top_route_3, which read an earlier engine of 1,522.1 x 1,436.4 um, so
-those that depend on the engine will move when the top is built against the
-frozen one.
+run top_route_5 against the frozen engine, except in the tables that name
+top_route_3, which read an earlier engine of 1,522.1 x 1,436.4 um.
 
 Engine
 ======
@@ -216,17 +215,17 @@ Sizes
 -----
 
 The top places the four engines west to east in one row, all R0, between a
-north strip and a south strip and beside a west column. The floorplan stage
-reads the engine's outline from its abstract and computes the die by the
-formula given under the engine's sizes, with the core rounded up to whole
-rows and sites. The engine row and the die below are those of top_route_3,
-against the engine of 1,522.1 x 1,436.4 um.
+north strip and a south strip and beside a west column. Its core follows
+from the engine's frozen outline by the formula given under the engine's
+sizes, rounded up to whole rows and sites, and is fixed in
+``flow/config_hinterland_t1.tcl``. The floorplan stage stops if the engine's
+abstract has another size.
 
 ========================== ========================= ===============================
 item                       size                      holds
 ========================== ========================= ===============================
-engine row                 4 x 1,522.1 um            four engines, all R0, west to
-                           (top_route_3)             east
+engine row                 4 x 1,548.96 um           four engines, all R0, west to
+                                                     east
 channels between engines   25.2 um                   routing only, blocked to cells
 west column                150.2 um                  AHB slave, both sides of the
                                                      configuration crossing, clock
@@ -237,8 +236,8 @@ north strip                45.4 um                   input stage, parser, dispat
 south strip                90.7 um                   merge with its engine buffers
                                                      and repeaters, order queue
 core margins               9.6 um and 9.7 um
-die                        6,333.6 x 1,591.8 um      3.98:1
-                           (top_route_3)
+core                       6,421.92 x 1,598.94 um
+die                        6,441.12 x 1,618.26 um    3.98:1
 ========================== ========================= ===============================
 
 The south strip is twice as high as the north strip, because the merge holds
@@ -319,9 +318,9 @@ strip lacks a whole TopMetal2 strap of each supply, since that strip's rails
 would then reach the supply only through the west column.
 
 =================================== ===========================
-grid figure (top_route_3)           value
+grid figure (top_route_5)           value
 =================================== ===========================
-TopMetal2 pitch                     75.13 um
+TopMetal2 pitch                     76.45 um
 TopMetal2 straps of each supply     21
 TopMetal2 density                   29%
 =================================== ===========================
@@ -332,7 +331,7 @@ both ends, 2.4 um inside the core. The grid stage writes these feed points
 to ``reports/power_sources.toml`` in the top's build folder, and the
 ``[power]`` table of ``signoff/hinterland_t1.toml`` holds a copy for
 sign-off's drop check. You must copy the list again whenever the outline or
-the grid moves, as both will with the frozen engine.
+the grid moves, and ``make check-power-sources`` compares the two.
 
 In top_route_3 a static drop estimate in the flow read 1.46% on VDD and 1.27%
 on VSS against the top's share of 1.5%, with each engine at the 28.7 mW of
