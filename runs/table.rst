@@ -100,6 +100,8 @@ regions released before repair   placement                   +1.146 ns    0     
 routed margin 0.2                sign-off slack, failed      -0.424 ns    -0.424 ns    +0.067 ns                               top_route_5
 routed margin 0.6                final, GDS, hand-off views  +0.310 ns    0            not recorded 202 tracks    0            top_route_5
 routed margin 0.6                sign-off slack, electrical  +0.267 ns    0            +0.066 ns                               top_route_5
+outline fixed, run 14            final, GDS, hand-off views  +0.310 ns    0            +0.076 ns    not recorded  0            top_signoff
+run 14                           whole sign-off, stopped     +0.267 ns    0            +0.066 ns                  0            top_signoff
 ================================ =========================== ============ ============ ============ ============= ============ ============
 
 The runs of top_route_4 and top_route_5 read the engine of RTL freeze, of 1,548.96 x
