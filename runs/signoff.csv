@@ -1,4 +1,20 @@
 name,figure,value
+hinterland_t1,bench_coefficients_per_cycle,1.0499
+hinterland_t1,bench_small_block_coefficients_per_cycle,0.8383
+hinterland_t1,cell_area_um2,323649
+hinterland_t1,core_area_um2,1.0244e+07
+hinterland_t1,die_area_um2,1.04234e+07
+hinterland_t1,excepted_endpoints,362
+hinterland_t1,exceptions,16
+hinterland_t1,hold_slack_ns,0.066361
+hinterland_t1,max_delays_ns,7.4
+hinterland_t1,multicycles,12
+hinterland_t1,period_ns,7.407
+hinterland_t1,power_mw,128.124
+hinterland_t1,setup_slack_ns,0.267422
+hinterland_t1,synth_cells,6224
+hinterland_t1,timed_endpoints,12834
+hinterland_t1,wire_length_um,2.03235e+06
 t1_engine,bench_coefficients_per_cycle,1.0499
 t1_engine,bench_small_block_coefficients_per_cycle,0.8383
 t1_engine,cell_area_um2,992740

@@ -35,6 +35,7 @@ run  stage reached                WNS            TNS         hold        overflo
 11   final, GDS, hand-off views   +0.359 ns      0           +0.041 ns   4,734 tracks            0        66.1%                     engine_bank_stage
 11   sign-off slack, drc, rtl     +0.301 ns      0           +0.042 ns                           0                                  engine_bank_stage
 12   whole sign-off, PASS         +0.301 ns      0           +0.042 ns   4,734 tracks            0        66.1%                     engine_signoff_pass
+15   make signoff, PASS            +0.301 ns      0           +0.042 ns   4,734 tracks            0        66.1%                     make_signoff
 ==== ============================ ============== =========== =========== ======================= ======== ========================= ================================
 
 Top
@@ -102,6 +103,7 @@ routed margin 0.6                final, GDS, hand-off views  +0.310 ns    0     
 routed margin 0.6                sign-off slack, electrical  +0.267 ns    0            +0.066 ns                               top_route_5
 outline fixed, run 14            final, GDS, hand-off views  +0.310 ns    0            +0.076 ns    not recorded  0            top_signoff
 run 14                           whole sign-off, stopped     +0.267 ns    0            +0.066 ns                  0            top_signoff
+make signoff, run 15             whole sign-off, PASS        +0.267 ns    0            +0.066 ns    219 tracks    0            make_signoff
 ================================ =========================== ============ ============ ============ ============= ============ ============
 
 The runs of top_route_4 and top_route_5 read the engine of RTL freeze, of 1,548.96 x
