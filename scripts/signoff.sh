@@ -25,7 +25,7 @@ step() {
     failures+=("$name")
     echo "signoff: $name: FAIL ($((SECONDS - start)) s), see $log"
   fi
-  grep -E "^SIGNOFF |check: (PASS|FAIL)|flat timing: |scan: .*(PASS|FAIL)|xreset: .*(PASS|FAIL)" "$log" | tail -3 | sed 's/^/    /'
+  grep -E "^SIGNOFF |check: (PASS|FAIL)|banned cells: |flat timing: |scan: .*(PASS|FAIL)|xreset: .*(PASS|FAIL)" "$log" | tail -3 | sed 's/^/    /'
 }
 
 # Engine to GDS and its hand-off views, then its sign-off
@@ -50,6 +50,9 @@ step reset_four_state make -C tests/xreset rtl netlist
 step ir_sum make check-ir-sum
 step current make check-current
 step top_floorplan make check-top-floorplan
+
+# Cells that the kit update bans, counted for the ECO that takes it
+step banned_cells python3 scripts/count_banned.py build/flow/t1_engine/final.def build/flow/hinterland_t1/final.def
 
 # Bad inputs that the own checks must catch
 step faults make flat-timing-fault $FLAT_TOP check-power-sources-fault check-ir-sum-fault check-current-fault check-top-floorplan-fault
