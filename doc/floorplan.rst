@@ -337,8 +337,11 @@ In top_route_3 a static drop estimate in the flow read 1.46% on VDD and 1.27%
 on VSS against the top's share of 1.5%, with each engine at the 28.7 mW of
 its own sign-off and the top's cells at a 10% toggle rate on every input
 (35.5 mW). The worst drop lies in the middle of the north strip, whose one
-strap pair is fed from the die's ends. Sign-off's drop check has not been run
-on the top.
+strap pair is fed from the die's ends. Sign-off's drop check on the top of
+run 15, fed at these points with each engine at its own run's power, read
+0.409% on VDD and 0.401% on VSS, worst at ``u_engine1``, and the engine's own
+run 0.065% and 0.064%, so engine and top together drop 0.474% of the 3%
+allowed.
 
 Clock tree
 ----------
