@@ -97,6 +97,10 @@ Left out
 
 The design-rule deck ran without the kit's extra rules and without density
 at both levels, and the SRAMs and, at the top, the engines are black boxes to
-DRC and LVS, judged in their own runs. The stricter antenna deck for the
-diodes at the engines' edges was not run. All gate-level simulations run
+DRC and LVS, judged in their own runs. All gate-level simulations run
 without delays.
+
+A stricter copy of the kit's antenna deck, which counts no diode that only a
+higher metal joins, ran once by hand on the top's GDS of this run with the
+engines merged (23 minutes). It found no marker. It is not part of
+``make signoff``, and no bad input was tried on it.
