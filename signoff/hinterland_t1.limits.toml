@@ -2,7 +2,8 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# Planned size of the top's own logic is about 12,000 cells; the ceiling allows for synthesis settings.
+# Ceiling for the top's own logic, set at twice the first estimate of 12,000
+# cells. The frozen RTL synthesizes to about 6,200 cells.
 cells = 24000
 
 [limits]
@@ -92,3 +93,8 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_coefficients_per_cycle"
 min = 1.0
+
+# Outline fixed at RTL freeze: 6,441.12 x 1,618.26 um, 4:1.
+[[goal]]
+figure = "die_area_um2"
+max = 10424000

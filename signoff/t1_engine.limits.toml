@@ -2,7 +2,8 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# Planned size is about 16,000 cells; the ceiling allows for synthesis settings.
+# Ceiling for synthesis, set at twice the first estimate of 16,000 cells. The
+# frozen RTL synthesizes to about 34,500 cells, which is the corrected planned size.
 cells = 32000
 
 [limits]
@@ -40,3 +41,8 @@ name = ["core_clk"]
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.22]
+
+# Outline fixed at RTL freeze: 1,548.96 x 1,462.86 um, 53% starting utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 2266000
