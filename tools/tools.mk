@@ -24,7 +24,7 @@ define run_synth
 endef
 
 # Hooks that hold the layout tool's own commands
-PNR_HOOKS := ROUTED_REPAIR_HOOK=tools/routed_repair.tcl
+PNR_HOOKS := ROUTED_REPAIR_HOOK=tools/routed_repair.tcl EXTRACTION_HOOK=tools/extraction.tcl
 
 # Run a layout script: level, script, log, threads, extra environment
 define run_pnr
