@@ -3,6 +3,7 @@
 include flow/config.mk
 include tools/tools.mk
 include scripts/checks.mk
+include scripts/correlation.mk
 
 .PHONY: all engine engine-route engine-handoff top top-route top-gds top-handoff signoff ci ci-place ci-equivalence early-defs check-floorplan check-floorplan-fault FORCE
 .DELETE_ON_ERROR:
@@ -18,7 +19,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $(notdir $@)"; fi
 endef
 
-COMMON_INPUTS = flow/setup.tcl flow/config_$(1).tcl flow/tracks.tcl flow/checks.tcl tools/routed_repair.tcl \
+COMMON_INPUTS = flow/setup.tcl flow/config_$(1).tcl flow/tracks.tcl flow/checks.tcl tools/routed_repair.tcl tools/extraction.tcl \
   $(wildcard constraints/$(1)/*.sdc)
 
 # Synthesis of the engine

@@ -129,10 +129,12 @@ set guarded_blocks {t1_engine}
 
 # Detailed routing
 set route_time_limit 3600
-# Sign-off read the record word's 2.5 mm run from the parser to the east
-# repeaters 0.4 ns slower than the flow's extraction, so repair on routed
-# wires keeps that much more in hand.
-set routed_setup_margin 0.6
+# Repair on extracted wires reads one nominal extraction at both corners,
+# where sign-off takes 1.12 times its capacitance at the slow corner and 0.88
+# times at the fast one. On the 20 worst endpoints that reading was up to
+# 0.28 ns better than sign-off's at the slow corner, as the floorplan guide
+# derives.
+set routed_setup_margin 0.35
 set routed_hold_margin 0.05
 set routed_repair_rounds 2
 

@@ -69,11 +69,12 @@ set antenna_margin 10
 
 # Detailed routing
 set route_time_limit 3600
-# Sign-off scales extracted capacitance by 1.12 at the slow corner and 0.88 at
-# the fast one, and its extraction read the long wires into bank 0 about
-# 0.5 ns slower than the flow's. The repair on extracted wires keeps margins
-# for both.
-set routed_setup_margin 0.55
+# Repair on extracted wires reads one nominal extraction at both corners,
+# where sign-off takes 1.12 times its capacitance at the slow corner and 0.88
+# times at the fast one. On the 20 worst endpoints that reading was up to
+# 0.18 ns better than sign-off's at the slow corner and 0.04 ns better for
+# hold at the fast one, as the floorplan guide derives.
+set routed_setup_margin 0.25
 set routed_hold_margin 0.05
 set routed_repair_rounds 2
 

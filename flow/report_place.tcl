@@ -8,6 +8,7 @@ read_libraries
 read_sdc constraints/$design/func.sdc
 read_sdc constraints/$design/scan.sdc
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set_extraction_model
 estimate_parasitics -placement
 
 set report $build/reports/place_timing.txt

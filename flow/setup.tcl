@@ -58,6 +58,59 @@ proc read_repair_corners {} {
   }
 }
 
+# Set each cut's resistance to the technology LEF's
+# The platform's wire values give every cut a tenth of the LEF's resistance
+# (2 ohm on Via1 to Via4), and extraction takes them from there. Sign-off's
+# extraction uses the LEF's values, which on long routes with many vias read
+# several times the resistance. The values are read from the LEF itself,
+# because a saved database keeps the platform's, and given in kilohms, the
+# libraries' unit, so libraries must be read first.
+proc set_via_resistance {} {
+  global tech_lef
+  set file [open $tech_lef]
+  set layer ""
+  set cut 0
+  set count 0
+  while {[gets $file line] >= 0} {
+    set words [regexp -all -inline {\S+} $line]
+    switch -- [lindex $words 0] {
+      LAYER {
+        set layer [lindex $words 1]
+        set cut 0
+      }
+      TYPE {
+        set cut [expr {$layer ne "" && [lindex $words 1] eq "CUT"}]
+      }
+      RESISTANCE {
+        if {$cut} {
+          set_layer_rc -via $layer -resistance [expr {[lindex $words 1] / 1000.0}]
+          incr count
+          set cut 0
+        }
+      }
+      END {
+        set layer ""
+        set cut 0
+      }
+    }
+  }
+  close $file
+  if {$count == 0} {
+    error "no cut resistance found in $tech_lef"
+  }
+}
+
+# Extract as sign-off does
+# Besides the cuts' resistance, the choice of extraction engine stands in the
+# hook that the make include names.
+proc set_extraction_model {} {
+  set_via_resistance
+  if {![info exists ::env(EXTRACTION_HOOK)]} {
+    error "no extraction hook given (EXTRACTION_HOOK)"
+  }
+  source $::env(EXTRACTION_HOOK)
+}
+
 # Read the constraints of the flow and the wire values
 # Layout stages also hold every net to a slew of their own, well inside the
 # libraries' limits, so that repair buffers long wires rather than leave a
@@ -68,6 +121,7 @@ proc read_constraints {} {
   read_sdc constraints/$design/flow.sdc
   read_sdc constraints/$design/scan.sdc
   source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  set_extraction_model
   if {[info exists ::repair_max_slew]} {
     set_max_transition $::repair_max_slew [current_design]
   }

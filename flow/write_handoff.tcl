@@ -10,6 +10,7 @@ file mkdir $handoff
 # The database was written before this, because extraction drops the
 # router's patches.
 read_sdc constraints/$design/views.sdc
+set_extraction_model
 extract_parasitics -ext_model_file $kit/rcx_patterns.rules
 write_spef $handoff/${design}_$corner.spef
 

@@ -10,6 +10,7 @@ file mkdir $views
 read_sdc constraints/t1_engine/views.sdc
 read_sdc constraints/t1_engine/scan.sdc
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set_extraction_model
 estimate_parasitics -placement
 
 # Abstract, written once with the slow corner
