@@ -4,6 +4,7 @@ include flow/config.mk
 include tools/tools.mk
 include scripts/checks.mk
 include scripts/correlation.mk
+include scripts/kit.mk
 
 .PHONY: all engine engine-route engine-handoff top top-route top-gds top-handoff signoff ci ci-place ci-equivalence early-defs check-floorplan check-floorplan-fault FORCE
 .DELETE_ON_ERROR:
