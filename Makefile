@@ -5,6 +5,7 @@ include tools/tools.mk
 include scripts/checks.mk
 include scripts/correlation.mk
 include scripts/kit.mk
+include scripts/eco_checks.mk
 
 .PHONY: all engine engine-route engine-handoff top top-route top-gds top-handoff signoff ci ci-place ci-equivalence early-defs check-floorplan check-floorplan-fault FORCE
 .DELETE_ON_ERROR:

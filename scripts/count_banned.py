@@ -16,30 +16,49 @@ def main():
 
     status = 0
     component = re.compile(r"^\s*-\s+\S+\s+(\S+)")
+    header = re.compile(r"^COMPONENTS\s+(\d+)\s*;")
     for path in args.defs:
         # Read the components of one level
+        # A line that neither starts an instance nor continues one with "+"
+        # stops the count, because a cell could hide in it.
         counts = dict.fromkeys(BANNED, 0)
         total = 0
-        inside = False
+        declared = None
+        ended = False
+        unparsed = None
         try:
             with open(path) as file:
-                for line in file:
-                    if line.startswith("COMPONENTS"):
-                        inside = True
+                for number, line in enumerate(file, 1):
+                    if declared is None:
+                        match = header.match(line)
+                        if match:
+                            declared = int(match.group(1))
                     elif line.startswith("END COMPONENTS"):
+                        ended = True
                         break
-                    elif inside:
+                    else:
                         match = component.match(line)
                         if match:
                             total += 1
                             if match.group(1) in counts:
                                 counts[match.group(1)] += 1
+                        elif line.strip() and not line.lstrip().startswith("+"):
+                            unparsed = f"line {number}: {line.strip()[:80]}"
+                            break
         except OSError as error:
             print(f"banned cells: cannot read {path}: {error}")
             status = 1
             continue
-        if not total:
-            print(f"banned cells: {path} has no components")
+        if unparsed:
+            print(f"banned cells: {path}: cannot parse {unparsed}")
+            status = 1
+            continue
+        if not total or not ended:
+            print(f"banned cells: {path} has no complete COMPONENTS section")
+            status = 1
+            continue
+        if total != declared:
+            print(f"banned cells: {path}: {total} instances read, {declared} declared")
             status = 1
             continue
 
