@@ -6,6 +6,7 @@ include scripts/checks.mk
 include scripts/correlation.mk
 include scripts/kit.mk
 include scripts/eco_checks.mk
+include scripts/handoff.mk
 
 .PHONY: all engine engine-route engine-handoff top top-route top-gds top-handoff signoff ci ci-place ci-equivalence early-defs check-floorplan check-floorplan-fault FORCE
 .DELETE_ON_ERROR:

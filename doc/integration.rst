@@ -1,0 +1,332 @@
+================================
+hinterland-T1 integration guide
+================================
+
+``hinterland_t1`` is a hard block of 6,441.12 x 1,618.26 um on IHP SG13G2 that decodes
+JPEG 2000 code-blocks at 135 MHz. It sits between the Tier-2 packet decoder, which abuts
+its north edge, and the dequantizer, which abuts its south edge. Inside, four
+``t1_engine`` partitions stand in one row between two strips of top logic. You place it
+as one macro, connect its codestream and coefficient ports to the two neighbours, its
+AHB-Lite slave, clocks, resets and scan ports on the west edge, and feed its TopMetal2
+supply straps at both ends. What the block does at its ports is given in
+*hinterland-T1 interface*, and its function in *hinterland-T1 specification*.
+
+Timing, power and drop figures in this guide come from the layouts signed off in run 15
+(*make signoff, run 15*), before the kit update, unless a row names another source. The
+views that ``make handoff`` writes come from the kit-update ECO of those layouts, whose
+figures differ. The outline, the pins and the supply straps are the same in both.
+
+Placing the block
+=================
+
+Place the block in R0, with the ``cs_`` pins facing the packet decoder to the north and
+the ``cf_`` pins facing the dequantizer to the south.
+
+=============================== ==========================================
+item                            value
+=============================== ==========================================
+die                             6,441.12 x 1,618.26 um
+core                            6,421.92 x 1,598.94 um
+core margins, x and y           9.6 um and 9.66 um
+signal routing inside           Metal2 to TopMetal1
+supply inside                   TopMetal2, and TopMetal1 in the strips
+=============================== ==========================================
+
+The abstract blocks Metal1 to TopMetal2 over the whole outline, so you must route nothing
+across the block. The only shapes open to you are the signal pins and the TopMetal2
+supply pins. The engines, the SRAMs and the top logic are merged into the block's GDS,
+and the top cell of that GDS is ``hinterland_t1``.
+
+Pins
+----
+
+Every signal pin is a rectangle of 0.2 x 0.72 um on the block's edge. The exact positions
+are in the abstract. They were fixed at RTL freeze, and the kit-update ECO did not move
+them. The north and south neighbours abut, so give their pins the same x positions.
+
+======= ===== ======== ====================== ============================================
+edge    pins  layer    span, um               ports
+======= ===== ======== ====================== ============================================
+north   67    Metal4   x 3,156.4 to 3,283.1   ``cs_valid``, ``cs_ready``, ``cs_data``,
+                                              ``cs_last``
+south   84    Metal4   x 3,141.0 to 3,300.4   ``cf_valid``, ``cf_ready``, ``cf_data``,
+                                              ``cf_tag``, ``cf_last``, ``cf_skipped``
+west    97    Metal3   y 1.6 to 1,616.5       AHB slave, ``core_clk`` (y 1,087.3),
+                                              ``hclk`` (y 1,032.7), ``core_rst_n``,
+                                              ``hresetn``, ``scan_en``, ``test_mode``,
+                                              ``scan_in``, ``scan_out``
+======= ===== ======== ====================== ============================================
+
+Both groups on the north and south edges are centred on the die, whose middle is at
+x 3,220.56 um. The west pins stand beside the logic that they serve, so the AHB pins are
+not in bus order.
+
+Supply
+======
+
+VDD and VSS each have 21 straps on TopMetal2, 11 um wide, which run east to west across
+the whole core (x 9.6 to 6,431.52 um). They come in pairs, a VSS strap 29 um below each
+VDD strap, at a pitch of 76.45 um. The lowest VSS strap is centred at y 41.36 um and the
+highest VDD strap at y 1,599.36 um. These straps are the block's only supply pins. The
+engines' TopMetal1 pins are joined to them inside the block.
+
+Your TopMetal2 straps must continue every one of the block's straps across its west and
+east edges, at the same height and width, so that each strap is fed at both ends.
+Sign-off's drop check fed them at exactly those 84 points, 2.4 um inside the core (x 12.0
+and 6,429.1 um), which the ``[power]`` table of the top's sign-off configuration lists. If
+you feed fewer points, the drop inside the block is higher than below.
+
+The specification's static IR drop limit is 3% of 1.2 V, shared as 1.5% in each engine
+and 1.5% in the top. The figures below assume an ideal supply at each feed point, so the
+drop of your grid up to the block's edges comes on top of them.
+
+================================================= ===================== ======================
+figure (run 15)                                   engine                top
+================================================= ===================== ======================
+static IR drop, worst, VDD and VSS                0.065% and 0.064%     0.409% and 0.401%
+engine and top added, VDD and VSS                 0.474% and 0.465%
+supply current, worst share of the DC limit       0.563 (Via1 to Via4)  0.612 (Via1 to Via4)
+power over the workload, typical corner           30.07 mW              128.1 mW, engines
+                                                                        included
+================================================= ===================== ======================
+
+At 1.2 V the block draws about 107 mA over the workload.
+
+Clocks
+======
+
+=========== =========== ================= ================ ===============================
+clock       frequency   setup uncertainty hold uncertainty in scan shift
+=========== =========== ================= ================ ===============================
+core_clk    135 MHz     0.22 ns           0.05 ns          25 MHz
+hclk        50 MHz      0.6 ns            0.05 ns          25 MHz
+=========== =========== ================= ================ ===============================
+
+The two clocks are asynchronous to each other. Every signal between them passes a
+synchronizer inside the block, so you need no phase or frequency relation between them.
+
+The block's own clock trees start at the ``core_clk`` and ``hclk`` pins. The Liberty
+models give their insertion delay as the earliest and latest clock tree paths. The table
+gives them for an input slew of 0.0966 ns, as ``make handoff-check`` prints them from the
+views of the run 15 layouts.
+
+=========== ========= ======================== =======================
+corner      clock     earliest sink            latest sink
+=========== ========= ======================== =======================
+slow        core_clk  3.150 ns                 4.845 ns
+typical     core_clk  1.906 ns                 2.974 ns
+fast        core_clk  1.215 ns                 1.934 ns
+slow        hclk      0.625 ns                 0.694 ns
+typical     hclk      0.397 ns                 0.442 ns
+fast        hclk      0.266 ns                 0.295 ns
+=========== ========= ======================== =======================
+
+The earliest ``core_clk`` sinks are the engines' SRAM clock pins, which lead the engines'
+registers by about 0.5 ns by design. The latest are registers inside the engines. The
+block's own tree was balanced so that the top's registers and the engines' registers
+switch together at every port between them.
+
+Port budgets
+============
+
+Every budget counts from the clock edge as it reaches a register of the block near the
+mean arrival of the block's own registers. The written constraints name that register as
+the ``-reference_pin`` of each input and output delay. In the views of the run 15 layouts
+the ``core_clk`` register is reached 4.517 ns after the ``core_clk`` pin at the slow
+corner, and the ``hclk`` register 0.666 ns after the ``hclk`` pin. An input delay is the
+time that your side may take after that edge to bring the value to the pin, and an output
+delay is the time that your side needs after the pin. The minimum of 0 ns on every port
+means that hold is met as long as your side adds no negative delay.
+
+=============== ========================================== ========= ============ ============
+group           ports                                      clock     input, max   output, max
+=============== ========================================== ========= ============ ============
+codestream      ``cs_valid``, ``cs_data``, ``cs_last`` in; core_clk  3.0 ns       3.0 ns
+                ``cs_ready`` out
+coefficients    ``cf_*`` out; ``cf_ready`` in              core_clk  3.0 ns       3.0 ns
+AHB-Lite        ``hsel``, ``haddr``, ``htrans``,           hclk      11.0 ns      11.0 ns
+                ``hwrite``, ``hsize``, ``hwdata``,
+                ``hready``, ``hresetn`` in; ``hrdata``,
+                ``hreadyout``, ``hresp`` out
+scan chains     ``scan_in[4:0]``, ``scan_out[4:0]``        core_clk  25% of the   25% of the
+                                                                     period       period
+scan chain 5    ``scan_in[5]``, ``scan_out[5]``            hclk      25% of the   25% of the
+                                                                     period       period
+test controls   ``scan_en``, ``test_mode``                 both      25% of the
+                                                                     period
+=============== ========================================== ========= ============ ============
+
+The scan outputs are read only while shifting at 25 MHz, so in the functional mode they
+are timed over the 40 ns shift period. ``core_rst_n`` is asynchronous. Its arrival counts
+from the ``core_clk`` edge at the pin, and the block holds its wire to the reset
+synchronizers within 7.4 ns.
+
+Sign-off timed the ports with these drivers and loads, which the written constraints
+repeat. The Liberty models hold none of them, so your timer applies the real ones.
+
+=============================================== ==================== ==========
+ports                                           driving cell         load
+=============================================== ==================== ==========
+``core_clk``, ``hclk``                          sg13g2_buf_8
+``cs_valid``, ``cs_data``, ``cs_last``,         sg13g2_buf_2
+``cf_ready``
+``cs_ready``, ``cf_*`` outputs                                       10 fF
+AHB inputs, ``hresetn``                         sg13g2_buf_4
+``hrdata``, ``hreadyout``, ``hresp``                                 30 fF
+``core_rst_n``, ``scan_en``, ``test_mode``,     sg13g2_buf_4
+``scan_in``
+``scan_out``                                                         10 fF
+=============================================== ==================== ==========
+
+Resets
+======
+
+Each reset can be asserted alone, and the other domain keeps running.
+
+``core_rst_n`` asserts at once and is released through synchronizers inside the block,
+so you may release it at any point of the ``core_clk`` cycle. While it is low,
+``cs_ready`` and ``cf_valid`` are 0, every record inside the block is dropped without a
+beat, and the AHB slave answers as usual. After the release ``cs_ready`` stays 0 until
+the core has fetched CONTROL, which took 13 to 14 ``core_clk`` cycles at 135 and 50 MHz.
+
+``hresetn`` must be released on an ``hclk`` edge, as AHB requires, because the slave
+takes it directly and it is timed like the other AHB inputs. It returns the registers to
+their reset values and sends the reset value of CONTROL to the core, which keeps
+decoding. A transfer in the first ``hclk`` cycle after the release is taken.
+
+The cycle counts at the ports for each reset are in *hinterland-T1 interface*, section
+"Resets".
+
+Scan and test mode
+==================
+
+In functional use, tie ``scan_en`` and ``test_mode`` to 0. Every flop except the first
+stage of each synchronizer is on one of six chains.
+
+======= ========= ============================================================
+chain   clock     flops
+======= ========= ============================================================
+0 to 3  core_clk  chain c of ``u_engine0``, then of ``u_engine1``, ``u_engine2``
+                  and ``u_engine3``
+4       core_clk  the top's own ``core_clk`` flops
+5       hclk      the top's own ``hclk`` flops
+======= ========= ============================================================
+
+To shift, run both clocks at 25 MHz with ``scan_en`` and ``test_mode`` at 1, and hold
+``core_rst_n`` and ``hresetn`` at 1. With ``test_mode`` at 1 the reset synchronizers are
+bypassed, so the tester drives the resets at the pins. Read each ``scan_out`` only while
+``scan_en`` is 1, and one shift period apart. Every clock gate takes ``scan_en`` on its
+test enable. The scan shift simulation of run 15 shifted every chain of the routed
+netlists at 40 ns.
+
+Views
+=====
+
+``make handoff`` writes the views of both levels in ``build/handoff``, a folder for
+``hinterland_t1`` and one for ``t1_engine``, and checks them. You need the engine's views
+only for a flat netlist or flat timing, because the top's views already contain its four
+engines.
+
+===================== ========================================================================
+file                  contents
+===================== ========================================================================
+``LEVEL.gds``         the routed layout with every cell, SRAM and, at the top, the four
+                      engines merged
+``LEVEL.lef``         abstract with the pins, the supply straps and the blocked layers
+``LEVEL.v``           routed netlist without supply pins; the top instantiates ``t1_engine``
+``LEVEL_CORNER.lib``  timing model of one corner
+``LEVEL_CORNER.spef`` extracted wires of one corner
+``LEVEL_func.sdc``    constraints of the functional mode
+``LEVEL_shift.sdc``   constraints of the scan shift mode
+``manifest.tsv``      every file with its size and SHA-256, the level and routed database
+                      that it comes from, the commit and the extraction rules
+===================== ========================================================================
+
+======== ================= ===================================================
+corner   conditions        SPEF capacitance against the nominal extraction
+======== ================= ===================================================
+slow     1.08 V, 125 C     1.12 times
+typ      1.20 V, 25 C      1.0 times
+fast     1.32 V, -40 C     0.88 times
+======== ================= ===================================================
+
+The SRAM has no view at -40 C, so its -55 C view stands in at the fast corner. The wires
+are extracted with the derived kit's rules, which carry the kit update's 10% more wire
+capacitance on Metal1 to TopMetal1, and with each via at the technology LEF's
+resistance. Sign-off scales its own extraction by the same factors.
+
+Each timing model is written in a session that holds its corner alone, because a session
+with several corners gives the fast model the slow corner's clock-to-output delay. The
+models are written with ``test_mode`` held at 0 and ``scan_en`` left free, and without
+driving cells. The top's models are written against the engine's models of the same
+corner.
+
+The constraints of each mode are written by the timer after it has read that mode's
+constraints on the routed block with its extracted wires. Every budget in them is a
+number, and they name objects of the netlist only. Read them with the level's netlist and
+SPEF, and for the top with the engine's models or netlist. They source no file and hold
+no variable, expression or procedure.
+
+Building and checking the views
+-------------------------------
+
+``make handoff`` takes the routed databases and GDS of the ECO levels
+(``build/flow/t1_engine_eco`` and ``build/flow/hinterland_t1_eco``) as they stand, and
+stops if either is missing. It never rebuilds a level. Set ``HANDOFF_ENGINE`` and
+``HANDOFF_TOP`` to hand off other routed levels, ``HANDOFF_RCX`` to their extraction
+rules, and ``HANDOFF_RUN`` to the name of the run that the manifest records.
+
+``make handoff-check``, which ``make handoff`` runs, fails unless all of the following
+hold:
+
+* every file of both levels exists, is not empty and matches its manifest entry;
+* each abstract has the size of its routed die;
+* the GDS of each level has that level as its only top cell, and the four engines merged
+  into the top's GDS are the engine's GDS as handed off;
+* each timing model has clock tree arcs and reads in OpenSTA without a warning, and its
+  pins match the netlist's ports;
+* at each corner the netlist links, the SPEF reads without a warning and leaves no driver
+  without parasitics, and each mode's constraints hold SDC commands alone and read back
+  without a warning.
+
+``make handoff-check-fault`` plants a line that sources a file at the head of the
+engine's functional constraints, and passes only when the read-back stops on it. A
+hand-off of the ECO engine with the top of run 15 was seen to fail the GDS comparison, as
+it must, since that top merges the engine of run 15.
+
+Timing of run 15
+================
+
+Sign-off timed the top of run 15 with the engines' timing models and its own extraction.
+
+======== ========= ============ ============
+mode     corner    setup        hold
+======== ========= ============ ============
+func     slow      +0.267 ns    +0.255 ns
+func     typical   +1.722 ns    +0.142 ns
+func     fast      +2.544 ns    +0.066 ns
+shift    slow      +6.430 ns    +0.255 ns
+shift    fast      +7.019 ns    +0.066 ns
+======== ========= ============ ============
+
+Read back on the views of the same layouts, OpenSTA gave +0.310 ns of setup slack and
++0.258 ns of hold slack in the functional mode at the slow corner.
+
+Known limits
+============
+
+* The timing models leave out path exceptions with ``-through`` or ``-to``. Their
+  ``scan_out`` arcs are therefore timed within one clock period instead of the shift
+  period, which is tighter than the constraints.
+* The SPEF comes from the layout tool's extraction, not from sign-off's. On the run 15
+  layouts it gave the top 0.043 ns and the engine 0.060 ns more setup slack at the slow
+  corner than sign-off's extraction did.
+* The design-rule deck ran without the kit's extra rules and without density, and the
+  SRAMs and, at the top, the engines were black boxes to the top's DRC and LVS, judged
+  in their own runs. A stricter antenna deck for the diodes at the engines' edges ran
+  once by hand on run 15 with no marker.
+* Every gate-level simulation (sign-off's, the scan shift and the four-state run) ran
+  without delays.
+* The MQ lane decodes a carry through the bytes 0xFF, 0x7F, 0xFF, 0x80 of a damaged
+  segment differently from the standard decoder, and blocks of 64x8 samples or fewer
+  reach 0.8383 coefficients a cycle.
