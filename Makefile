@@ -221,6 +221,9 @@ check-floorplan-fault: $(ENGINE)/$(OUTPUT_place)
 # Flat timing across the hierarchy
 include scripts/flat.mk
 
+# Kit-update ECO of both levels
+include eco/eco.mk
+
 FORCE:
 
 define newline

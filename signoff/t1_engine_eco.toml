@@ -1,0 +1,111 @@
+include = "signoff/t1_engine.limits.toml"
+name = "t1_engine_eco"
+design = "designs/t1_engine.json"
+
+# Layout and Liberty folders. The cells' Liberty is the installed kit's,
+# because the frozen check links the start layout, whose banned cells the
+# derived Liberty no longer holds. The derived kit's Liberty gives the same
+# timing to a layout without banned cells (-D cells=build/kit). The frozen
+# layout is timed on the new capacitance with -D layout=build/flow/t1_engine.
+[vars]
+layout = "build/flow/t1_engine_eco"
+cells = "$FLOW_HOME/platforms/ihp-sg13g2/lib"
+
+[files]
+synth = "build/flow/t1_engine/synth/netlist.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
+
+# The ECO keeps the frozen ports, pins, outline and logic, and changes only
+# sizes and buffers. Placement is left out, because a cell that repair makes
+# larger may be moved a few sites by legalization. The project's own ECO
+# check counts such cells.
+[frozen]
+start = "build/flow/t1_engine/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "logic"]
+
+# Wire capacitance 10% higher on Metal1 to TopMetal1
+[[corner]]
+name = "slow_1p08V_125C"
+rcx = "build/kit/rcx_patterns.rules"
+lib = "$cells/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name = "typ_1p20V_25C"
+rcx = "build/kit/rcx_patterns.rules"
+lib = "$cells/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+rcx = "build/kit/rcx_patterns.rules"
+lib = "$cells/sg13g2_stdcell_fast_1p32V_m40C.lib"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/t1_engine/func.sdc", "constraints/t1_engine/scan.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/t1_engine/shift.sdc", "constraints/t1_engine/scan.sdc"]
+
+# Budgets of the partition's own ports, derived in the floorplan guide. Both
+# sides register at the engine's edge; the top's repeater and the wire across
+# up to half the block take the rest of the period.
+[[timing.port]]
+name = ["in_*", "out_*"]
+modes = ["func", "shift"]
+input_ns = [0.0, 3.5]
+output_ns = [0.0, 3.5]
+
+# The tester gets a quarter of the clock's period at each scan port.
+[[timing.port]]
+name = ["scan_in", "scan_out", "scan_en", "test_mode"]
+input_pct = [0.0, 25.0]
+output_pct = [0.0, 25.0]
+
+# Drivers and loads, as at the top's ports.
+[[timing.port]]
+name = ["core_clk"]
+driver = "sg13g2_buf_8"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 10.0
+
+# In test mode the reset synchronizer is bypassed, so scan controls the reset from the pin.
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+modes = ["shift"]
+reason = "test mode bypasses the reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func"]
+reason = "asynchronous core reset, released through the engine's own synchronizer"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps the flops for scan flops and stitches the chains after global placement"
+
+# The context number is five bits wide and indexes 19 contexts. From reset it
+# never exceeds 18, and synthesis uses that to share the write decode of the
+# context MPS bits, which then differ from the RTL only for numbers 19 to 31.
+# The equivalence proof of the synthesized netlist against the RTL, which
+# starts from reset, covers them.
+[[retimed]]
+registers = ["u_mq_lane.context_mps*", "u_mq_lane.step_mps"]
+reason = "synthesis shares the MPS write decode over context numbers 19 to 31, which are unreachable from reset"
+
+# The extra rules of the kit's deck run on one core and take most of an hour
+# at this size. A release run leaves them out above 10,000 cells as well.
+[decks]
+extra_rules = false
