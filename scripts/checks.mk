@@ -113,8 +113,9 @@ check-top-floorplan-fault:
 # The grid stage writes the points of its straps, and the configuration must
 # hold the same list.
 TOP_POWER_SOURCES ?= $(BUILD)/hinterland_t1/reports/power_sources.toml
+POWER_SOURCES_CONFIG ?= signoff/hinterland_t1.toml
 check-power-sources: $(BUILD)/hinterland_t1/$(OUTPUT_power)
-	@python3 scripts/check_power_sources.py --config signoff/hinterland_t1.toml --layout $(TOP_POWER_SOURCES)
+	@python3 scripts/check_power_sources.py --config $(POWER_SOURCES_CONFIG) --layout $(TOP_POWER_SOURCES)
 
 # The same check must fail when one point of the grid moves
 check-power-sources-fault: $(BUILD)/hinterland_t1/$(OUTPUT_power)

@@ -2,7 +2,7 @@
 
 .PHONY: flat-timing flat-timing-fault
 
-FLAT := build/flat
+FLAT ?= build/flat
 FLAT_CASES := func_slow func_fast shift_slow shift_fast
 
 # Engine netlist and parasitics
@@ -10,14 +10,15 @@ FLAT_CASES := func_slow func_fast shift_slow shift_fast
 # the engine's current DEF, and the flow's hand-off extraction otherwise,
 # which gives long wires up to about 0.3 ns less delay.
 FLAT_ENGINE_NETLIST ?= $(ENGINE)/final.v
+FLAT_ENGINE_DEF ?= $(ENGINE)/final.def
 FLAT_ENGINE_SIGNOFF ?= build/signoff/t1_engine
 FLAT_ENGINE_SOURCE = $(shell python3 -c 'import hashlib, json, sys; \
   inputs = json.load(open(sys.argv[1]))["inputs"]; \
   digest = hashlib.sha256(open(sys.argv[2], "rb").read()).hexdigest(); \
   print("signoff" if inputs.get(sys.argv[2]) == digest else "flow")' \
-  $(FLAT_ENGINE_SIGNOFF)/report.json $(ENGINE)/final.def 2>/dev/null || echo flow)
+  $(FLAT_ENGINE_SIGNOFF)/report.json $(FLAT_ENGINE_DEF) 2>/dev/null || echo flow)
 FLAT_ENGINE_SPEF_signoff = $(FLAT_ENGINE_SIGNOFF)/parasitics/$(if $(filter slow,$(1)),slow_1p08V_125C,fast_1p32V_m40C).spef
-FLAT_ENGINE_SPEF_flow = $(ENGINE)/handoff/t1_engine_$(1).spef
+FLAT_ENGINE_SPEF_flow = $(dir $(FLAT_ENGINE_NETLIST))handoff/t1_engine_$(1).spef
 
 # Top netlist and parasitics
 # Give FLAT_TOP_NETLIST and FLAT_TOP_SPEF_slow and _fast for the routed top,

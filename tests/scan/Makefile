@@ -4,7 +4,8 @@ ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../..)
 include $(ROOT)/tools/sim.mk
 
 HERE := $(ROOT)/tests/scan
-BUILD := $(ROOT)/build/sim/scan
+SIM_BUILD ?= $(ROOT)/build/sim/scan
+BUILD := $(SIM_BUILD)
 FLOW := $(ROOT)/build/flow
 
 # Netlists

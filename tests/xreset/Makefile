@@ -5,7 +5,8 @@ include $(ROOT)/tools/sim.mk
 
 SHELL := /bin/bash
 HERE := $(ROOT)/tests/xreset
-BUILD := $(ROOT)/build/sim/xreset
+SIM_BUILD ?= $(ROOT)/build/sim/xreset
+BUILD := $(SIM_BUILD)
 FLOW := $(ROOT)/build/flow
 
 # Sources and netlists
