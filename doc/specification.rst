@@ -342,7 +342,7 @@ Each reader fetches the words of its segment in order into its prefetch FIFO of
 ``PREFETCH_DEPTH`` words (a parameter of ``t1_seg_store``, 4 by default) and asks for a
 word only while the FIFO has room for it and for the reads in flight. One round-robin
 arbiter gives the SRAM to one reader a cycle when the writer does not use it.
-The default of 4 is the allowed depth nearest the planned 16,000 cells per engine, and the
+The default of 4 is the allowed depth nearest the first estimate of 16,000 cells per engine, and the
 workload takes no more cycles per 64x64 block with it than with a depth of 8.
 
 Writer to segment store
@@ -617,6 +617,116 @@ for a 64x64 block and 11,590 on average, and 101% of the budget on average for b
 measures the figure that counts, ``FIGURE coefficients_per_cycle``, with the small blocks
 reported beside it.
 
+Verification
+============
+
+The self-checking testbench (``hinterland_t1_tb``) drives the top's ports only. It sends
+the records of a case on ``cs_`` and compares every beat on ``cf_`` with the beats that the
+reference model gives for that case. In every cycle it also checks the port rules of
+*hinterland-T1 interface*: ``cf_data``, ``cf_tag``, ``cf_last`` and ``cf_skipped`` keep the
+last beat between beats, ``cs_ready`` and ``cf_valid`` are low while the core is in reset,
+``cf_valid`` never falls before its beat is taken, and ``hreadyout`` and ``hresp`` read 1
+and 0. A watchdog and a progress limit end a run that hangs. The engine's sign-off runs the
+same bench, with ``u_engine0`` as the engine under test. You choose a run with ``+test=``:
+
+========================================= ===============================================================
+run                                       what it covers
+========================================= ===============================================================
+basic                                     the basic case with CONTROL at its reset value, on all engines
+basic_nomid                               MIDPOINT = 0 on engine 3 alone, with the core leaving reset
+                                          before ``hresetn``
+workload                                  the workload and the small-block workload at full rate, which
+                                          give ``FIGURE coefficients_per_cycle`` and
+                                          ``FIGURE small_block_coefficients_per_cycle``
+backpressure +seed=3                      three cases with gaps on ``cs_`` and back-pressure on ``cf_``
+errors +seed=5                            records that fail the header check or the engine's check, then
+                                          raw refinement passes that wait for a bank, on engine 2
+corners                                   corner-case block shapes and pass counts on engine 1
+same_engine                               ENGINE_EN = 0 stopping dispatch at a good header, every record
+                                          on engine 0, and MIDPOINT changed between records that one
+                                          engine holds
+registers                                 reset values and every access rule of the registers, decoding
+                                          in ``test_mode``, and BLOCKS read while records leave
+reset_core                                two core resets in mid-record and mid-block, CONTROL written
+                                          during the reset, and a word offered before the release
+reset_ahb                                 ``hresetn`` in mid-traffic with a transfer in the first cycle
+                                          after it, a 20 us ``hresetn`` while records leave the parser,
+                                          the counters cleared, and the counters' release
+stream +case=workload_small +control=41   the small-block workload on engine 2 alone
+stream +case=corners +control=81          the corner cases on engine 3 alone
+========================================= ===============================================================
+
+The counters' release is checked at the end of the reset_ahb run. The bench holds one
+skipped beat on ``cf_``, releases ``hresetn`` and takes the beat at the last ``core_clk``
+edge before the next ``hclk`` rising edge, where the copy of ``hresetn`` toward
+``core_clk`` rises. The counters' synchronizer holds them in reset for two more
+``core_clk`` edges, so neither SKIPPED nor BLOCKS may count that record, and both must
+count the next one.
+
+Mutant survivors
+----------------
+
+Sign-off draws 30 mutants over all modules and 20 more in control logic at each level. In
+run 15, 3 of 30 and 6 of 20 survived at the engine, and 4 of 30 and 1 of 20 at the top.
+The check of the counters' release catches top mutant 23, which releases the counters
+without their synchronizer. The others are listed below. A mutant that cannot be seen
+changes no output at the ports in any cycle, for any input. One that is not reached can
+change a beat, but only under a timing that no committed case produces. These reasons come
+from reading the mutated line and what it drives, and none of them was proved.
+
+Runs of a copy of the RTL with the engine's mutants 15, 101 and 110 applied by hand, which
+is not kept, caught none of them over 80 variations of case, engine, gaps on ``cs_``,
+back-pressure on ``cf_`` and pauses between records. A counter in that copy found that the
+lanes stall in mid-scan only a few times in a run, at pass starts or on a flag write that
+waits for its bank. Catching them needs a case that makes a lane stall at such a column,
+which the committed cases do not hold, so they stay listed as misses.
+
+====== ====== =================================================== ====================================================
+level  mutant change                                              why the bench does not catch it
+====== ====== =================================================== ====================================================
+engine 4      sequencer ``slot_release`` loses its reset          cannot be seen: it is loaded from the drain's done
+                                                                  pulse at every edge, which is 0 in reset, so it is
+                                                                  0 before the writer leaves reset
+engine 12     first stage of the engine's reset synchronizer      cannot be seen: the engine leaves reset one
+              stuck at 1                                          ``core_clk`` edge early, and the top's strips, which
+                                                                  leave reset later still, send it nothing before
+top    21     engine 3's reset synchronizer output loses its      cannot be seen: the engine's reset then asserts at
+              reset                                               the next ``core_clk`` edge instead of at once; the
+                                                                  strips are in reset by then, and every SRAM word is
+                                                                  written before a block reads it
+engine 98     raw lane 0 clears its new groups in every cycle     cannot be seen: the group summaries hold each new
+              without a new sample                                sample from the same cycle on, so every skip
+                                                                  decision stays the same
+top    107    engine 1's raw lane 0 takes its new groups as those cannot be seen: these groups of the current stripe
+              of the stripe above in every cycle but the          are already counted as its own, and the summaries
+              stripe's end                                        hold the stripe above's groups before it is granted
+engine 100    raw lane 1 reloads its pending flag word while it   cannot be seen: a raw refinement pass writes only
+              stalls                                              the refined bit, which only the MQ refinement passes
+                                                                  2, 5 and 8 read, and they have left every stripe
+                                                                  before a raw pass enters it
+engine 104    MQ lane loads a window column outside the scan      cannot be seen: the load happens only between
+              steps                                               stripes and passes, and the window is reset and
+                                                                  loaded again before the next step
+engine 107    the writer writes entry 33 of the pass table from   cannot be seen: entry 33 is read only for a record of
+              every pass-length word                              34 passes, whose last pass-length word writes it
+                                                                  last with its own value
+top    28     engine 3's MQ lane takes group 0 as open when it    cannot be seen: a jump onto column 0 follows only a
+              decides a jump                                      stripe's entry, which picks the first open group,
+                                                                  and no group closes while the scan is in its stripe
+top    9      engine 3's segment store arbiter keeps a fixed      cannot be seen as a beat: every lane still gets its
+              order instead of round robin                        bytes, so only cycle counts change, and the
+                                                                  specification gives no cycle bound for one engine
+engine 15     MQ lane never loads ``c_above_sign``                not reached: row 0's sign context changes only when
+                                                                  the lane stalls between entering a column and coding
+                                                                  its row 0, below a negative sample
+engine 101    raw lane 0 moves its row above on a stalled column  not reached: row 0's coding changes only when raw
+                                                                  lane 0 stalls at a column whose row above differs
+                                                                  from the next one's
+engine 110    MQ lane takes the second queued flag word before    not reached: the window changes only when the scan
+              its read returns                                    reaches a word whose read is still in flight and
+                                                                  the stale entry holds other bits
+====== ====== =================================================== ====================================================
+
 Floorplan
 =========
 
@@ -669,3 +779,98 @@ top        6,421.92 x 1,598.94 um       6,441.12 x 1,618.26 um       four engine
 ========== ============================ ============================ =======================
 
 *Floorplan* gives how each figure is derived.
+
+The planned sizes are those of the frozen RTL. The first estimates, 16,000 cells for an
+engine and 12,000 for the top's own logic, were set before the RTL and are replaced here.
+
+========== ===================== =========================================================
+level      planned size          frozen RTL, synthesis
+========== ===================== =========================================================
+t1_engine  about 34,500 cells    34,546 standard cells and 5 SRAMs (34,551 instances)
+top        about 6,200 cells     6,224 standard cells, and 4 engines (6,228 instances)
+========== ===================== =========================================================
+
+Sign-off's size check counts the standard cells alone. Synthesis reports the instances,
+macros included. Both figures come from the synthesis that every run since the freeze
+repeats, last in run 15.
+
+Kit-update ECO
+==============
+
+The kit update is taken by an ECO on the frozen routed layout of each level, and the ECO
+writes a layout of its own for each level. The ECO's sign-off compares its ports, pins,
+outline and logic with the frozen design. Three rules of the update are checked by
+``make check-eco`` instead, on the DEF of both layouts:
+
+======== ===================================================================================
+check    rule
+======== ===================================================================================
+banned   no instance of sg13g2_buf_16, sg13g2_inv_16, sg13g2_mux4_1 or sg13g2_dlygate4sd1_1
+changed  fewer than 5% of the standard-cell instances changed, counted as given below
+fixed    every SRAM of the engine and every engine at the top keeps its name, master,
+         location, orientation and placement status, and the die area and every pin's
+         shapes, layers and placement status stay as they are
+======== ===================================================================================
+
+You run the checks for one level with ``make check-eco ECO_LEVEL=t1_engine`` or
+``ECO_LEVEL=hinterland_t1``. They compare ``build/flow/LEVEL/final.def`` with
+``build/flow/LEVEL_eco/final.def``, and ``ECO_FROZEN_DEF`` and ``ECO_DEF`` can point
+elsewhere. Each check prints one verdict line, such as ``eco check: changed t1_engine:
+... PASS``. Every entry of the COMPONENTS and PINS sections must parse and each section
+must hold the number of entries that it declares, or the check fails.
+
+Changed instances
+-----------------
+
+Instances are matched by name. The base is the number of standard-cell instances in the
+frozen layout, without fill and decap cells (sg13g2_fill_* and sg13g2_decap_*, which are
+of class CORE SPACER in the cell library). The cell library has no tap cell and the layouts
+place none, so no other cell is left out. Antenna diodes and tie cells count.
+
+Each standard-cell instance of either layout that is not a fill or decap cell counts once
+as changed, in the first of these kinds that fits it:
+
+* Added, when its name is only in the ECO layout.
+* Removed, when its name is only in the frozen layout.
+* Resized, when its master differs, whether or not it has also moved.
+* Moved, when its location or orientation differs.
+
+A change of placement status alone is not counted. A banned cell's replacement is not
+counted. It is the instance of the same name whose frozen master is banned and whose new
+master is allowed. A replacement that has also moved is still a replacement, because a cell
+of another width may have to shift in its row to be legal, and the check reports how many
+did. Neighbours that the replacement pushes aside count as moved. A banned cell that is
+removed or split into cells of new names counts as removed, and its new cells count as
+added. A banned master changed to another banned master counts as resized.
+
+A level passes when the changed instances are fewer than 5% of the base. In the run 15
+layouts the base and the first count that fails are:
+
+============== ===================== ========== ========== ============
+level          standard cells (base) fill cells fails from banned cells
+============== ===================== ========== ========== ============
+t1_engine      47,920                74,135     2,396      219
+hinterland_t1  15,342                54,525     768        449
+============== ===================== ========== ========== ============
+
+Fault cases
+-----------
+
+``make check-eco-fault`` runs all three checks on copies of each level's frozen layout that
+``tests/eco/make_fault.py`` alters. The target fails when any check gives another verdict
+than the one below.
+
+=========== ==================================================== ====== ======= =====
+copy        change                                               banned changed fixed
+=========== ==================================================== ====== ======= =====
+self        none, the frozen layout itself                       FAIL   PASS    PASS
+replaced    every banned cell replaced and every other one moved PASS   PASS    PASS
+reflowed    every component and pin entry split over lines       FAIL   PASS    PASS
+cells-under one cell fewer than 5% of the base moved by a site   FAIL   PASS    PASS
+cells-at    the fewest cells that reach 5% moved by a site       FAIL   FAIL    PASS
+cells-over  one cell more than 5% of the base moved by a site    FAIL   FAIL    PASS
+macro       the first SRAM (top: ``u_engine0``) moved by 1 um    FAIL   PASS    FAIL
+pin         the first signal pin moved by 1 um                   FAIL   PASS    FAIL
+pin-layer   the first signal pin's shape on another metal layer  FAIL   PASS    FAIL
+garbled     one component's placement left with one coordinate   FAIL   FAIL    FAIL
+=========== ==================================================== ====== ======= =====

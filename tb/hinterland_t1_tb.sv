@@ -22,6 +22,7 @@ module hinterland_t1_tb;
   localparam int KindUnselected = 4;
   localparam int ResetNow = 1;
   localparam int ResetInTraffic = 2;
+  localparam real HclkHalfPeriod = 10.0;
 
   // Ports
   logic        core_clk = 1'b0;
@@ -114,8 +115,19 @@ module hinterland_t1_tb;
   initial begin
     #3.3;
     forever begin
-      #10.0 hclk = ~hclk;
+      #(HclkHalfPeriod) hclk = ~hclk;
     end
+  end
+
+  // Keep the time of the last core_clk rising edge and the step between edges
+  realtime core_rise_time = 0.0;
+  realtime core_rise_step = 0.0;
+
+  always @(posedge core_clk) begin
+    if (core_rise_time > 0.0) begin
+      core_rise_step = $realtime - core_rise_time;
+    end
+    core_rise_time = $realtime;
   end
 
   // Verdict
@@ -291,6 +303,8 @@ module hinterland_t1_tb;
   int     first_ready_word = -1;
   logic [81:0] cf_held = 82'd0;
   bit     cf_held_known = 1'b0;
+  bit     cf_closed = 1'b0;
+  realtime cf_open_edge = -1.0;
 
   // Core reset requests
   int     core_reset_request = 0;
@@ -461,9 +475,12 @@ module hinterland_t1_tb;
       end
     end
 
-    // Drive cf_ready
+    // Drive cf_ready, which a closed port raises only for the rising edge at cf_open_edge
     if (hold_block_open) begin
       cf_ready = 1'b0;
+    end else if (cf_closed) begin
+      cf_ready = cf_open_edge > 0.0 && core_rise_time + core_rise_step > cf_open_edge - 0.5
+                 && core_rise_time + core_rise_step < cf_open_edge + 0.5;
     end else if (cf_ready_percent >= 100) begin
       cf_ready = 1'b1;
     end else begin
@@ -1159,6 +1176,91 @@ module hinterland_t1_tb;
     start_stream("basic", "basic", 0, 100);
     wait_stream("basic after hresetn");
     check_counters("after hresetn and a stream");
+    test_count_release();
+  endtask
+
+  // The record counters leave the AHB reset through the copy of hresetn on hclk and then
+  // their synchronizer on core_clk. A record whose last beat is taken after hresetn rises,
+  // at the last core_clk edge before that copy rises, is therefore not counted, and the
+  // next record is.
+  task automatic test_count_release();
+    logic [63:0] header [2];
+    logic [31:0] data;
+    realtime host_edge;
+    realtime core_edge;
+    bit released;
+
+    // Two records that fail the header check (style 0), each one skipped beat
+    cf_alternative.delete();
+    for (int i = 0; i < 2; i++) begin
+      header[i] = {2'b00, 12'd0, 6'd0, 4'd1, 8'h00, 2'd0, 7'd4, 7'd4, 16'hC0DE + 16'(i)};
+      cs_words[i] = {4'h1, header[i]};
+      cf_beats[i] = {6'd0, 2'b11, header[i][15:0], 64'd0};
+    end
+    cs_words[2] = WordEnd;
+    cf_beats[2] = {8'h80, 80'd0};
+    cs_count = 2;
+    cf_count = 2;
+    cs_total = 2;
+    cf_total = 2;
+    case_name = "counter release";
+    restart_stream();
+    cs_gap_percent = 0;
+    cf_ready_percent = 100;
+
+    // Hold the first skipped beat on cf_
+    cf_closed = 1'b1;
+    cs_limit = 1;
+    cs_enable = 1'b1;
+    for (int i = 0; i < 100 && cf_valid !== 1'b1; i++) begin
+      @(negedge core_clk);
+    end
+    if (cf_valid !== 1'b1) fail("counter release: the skipped beat did not reach cf_");
+
+    // Release hresetn at an hclk falling edge whose next rising edge is at least 1 ns away
+    // from every core_clk edge, and take the beat at the last core_clk edge before it
+    @(negedge hclk);
+    hresetn = 1'b0;
+    ahb_judge = 1'b0;
+    current_control = ControlReset;
+    repeat (3) @(negedge hclk);
+    released = 1'b0;
+    for (int i = 0; i < 20 && !released; i++) begin
+      @(negedge hclk);
+      host_edge = $realtime + HclkHalfPeriod;
+      core_edge = core_rise_time + core_rise_step;
+      while (core_edge + core_rise_step < host_edge) begin
+        core_edge += core_rise_step;
+      end
+      if (host_edge - core_edge >= 1.0 && core_edge + core_rise_step - host_edge >= 1.0) begin
+        hresetn = 1'b1;
+        cf_open_edge = core_edge;
+        released = 1'b1;
+      end
+    end
+    if (!released) fail("counter release: no hclk edge fell between core_clk edges");
+    @(posedge hclk);
+    repeat (3) @(negedge core_clk);
+    cf_open_edge = -1.0;
+    if (cf_position != 1) begin
+      fail($sformatf("counter release: %0d beats taken at the core_clk edge before the hclk edge", cf_position));
+    end
+    $display("counter release: beat taken at %t, hclk edge at %t", core_edge, host_edge);
+
+    // Expect both counters to stay at 0, then to count the next record
+    wait_config("hresetn release", 20);
+    for (int i = 0; i < 4; i++) begin
+      ahb_read(AddressBlocks, data);
+      if (data !== 32'd0) fail($sformatf("BLOCKS reads %0d after a record that left before the core side's release", data));
+      ahb_read(AddressSkipped, data);
+      if (data !== 32'd0) fail($sformatf("SKIPPED reads %0d after a record that left before the core side's release", data));
+    end
+    records_since_reset = 0;
+    skipped_since_reset = 0;
+    cf_closed = 1'b0;
+    cs_limit = cs_total;
+    wait_stream("counter release");
+    check_counters("after the record that followed hresetn");
   endtask
 
   // Select the test
