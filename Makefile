@@ -1,12 +1,15 @@
 # hinterland-T1 build
 
+.DEFAULT_GOAL := all
+
 include flow/config.mk
 include tools/tools.mk
 include scripts/checks.mk
 include scripts/correlation.mk
-include scripts/kit.mk
-include scripts/eco_checks.mk
 include scripts/handoff.mk
+include scripts/eco_checks.mk
+include scripts/antenna_strict.mk
+include scripts/kit.mk
 
 .PHONY: all engine engine-route engine-handoff top top-route top-gds top-handoff signoff ci ci-place ci-equivalence early-defs check-floorplan check-floorplan-fault FORCE
 .DELETE_ON_ERROR:

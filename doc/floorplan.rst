@@ -33,7 +33,7 @@ netlist fills the fixed core to more than a point off 53%.
 item                                           value
 ============================================== ==================
 SRAM area, 5 x 93,181 um2                      465,903 um2
-cells at RTL freeze                            34,551
+standard cells at RTL freeze (run 15)          34,546
 standard-cell area at RTL freeze               712,947 um2
 core area at 53%                               2,224,245 um2
 core, width x height                           1,539.36 x 1,447.74 um
@@ -42,7 +42,9 @@ utilization at the start                       52.9%
 utilization after routing (engine run 11)      66.1%
 ============================================== ==================
 
-The count is more than twice the plan's 16,000 cells. The register-heavy
+The count is the planned size of the specification, more than twice the
+first estimate of 16,000 cells. Synthesis reports 34,551 instances, the five
+SRAMs included. The register-heavy
 units (segment writer, segment store with its prefetch FIFOs, drain) and the
 MQ lane hold most of it; the table of cells by unit is in
 ``build/flow/t1_engine/synth/cells_by_unit.tsv`` after ``make engine``.
@@ -190,11 +192,9 @@ routes with a margin of 10% below the allowed ratios. Every layout stage
 holds nets to a slew of 0.75 ns, well inside the libraries' limits, so that
 repair buffers long wires instead of leaving a small driver on them. After
 detailed routing, setup and hold are repaired once more on extracted wires,
-with margins of 0.55 ns and 0.05 ns, because sign-off takes 1.12 times the
-extracted capacitance at the slow corner and 0.88 times at the fast one, and
-its extraction reads the long wires into bank 0 about 0.5 ns slower than the
-flow's. The rows are
-then filled with plain filler cells, since decap cells break rule M1.b.
+with margins of 0.25 ns and 0.05 ns (see `Repair margins on routed wires`_).
+The rows are then filled with plain filler cells, since decap cells break
+rule M1.b.
 
 Hand-off views
 --------------
@@ -239,6 +239,10 @@ core margins               9.6 um and 9.7 um
 core                       6,421.92 x 1,598.94 um
 die                        6,441.12 x 1,618.26 um    3.98:1
 ========================== ========================= ===============================
+
+The top's own logic synthesizes to 6,224 standard cells at RTL freeze (run
+15), the planned size of the specification, about half of the first estimate
+of 12,000 cells.
 
 The south strip is twice as high as the north strip, because the merge holds
 a four-entry beat buffer for each engine, about 100,000 um2 of cells, and
@@ -401,8 +405,8 @@ cannot see. A diode on a held port net is joined while the hold
 is lifted for that moment. Antennas are repaired with a margin of 10% below
 the allowed ratios. Every layout stage holds nets to a slew of 0.75 ns. After
 detailed routing, setup and hold are repaired in two rounds on extracted
-wires, with margins of 0.2 ns and 0.05 ns. The rows are then filled with
-plain filler cells.
+wires, with margins of 0.35 ns and 0.05 ns (see `Repair margins on routed
+wires`_). The rows are then filled with plain filler cells.
 
 =================================== =====================================
 routed figure (top_route_3)         value
@@ -412,6 +416,18 @@ antenna diodes                      817, 124 at ports and 693 at the
                                     engines' edges
 utilization outside the engines     26.1%
 =================================== =====================================
+
+The diodes at the engines' edges are checked on the top's GDS with the
+engines merged, by a strict copy of the kit's antenna deck. The copy counts a
+diode on a layer only where that layer or a lower one joins it, and it holds
+every net to the ratio allowed without a diode, so a diode or a driver that
+only a higher metal reaches protects nothing. The deck is derived from the
+kit's at each run into ``build/antenna_strict``, and the check fails on any
+marker. The engine has its own diode at every input pin, joined on Metal2
+beside the pin, so a copy of the top without the top's 74 diodes at the upper
+inputs of ``u_engine0`` still passed. The check's bad input therefore also
+removes the engine's own diodes there and the cells that drive those inputs,
+whose drains the deck counts as diodes.
 
 Hand-off views
 --------------
@@ -432,6 +448,38 @@ hold ``test_mode`` at 0, so the resets pass their synchronizers as in
 operation, and set output loads but no driving cell. The top's GDS merges the
 standard cells' layouts and the engine's GDS into one top cell, with the four
 ``t1_engine`` instances at their placements.
+
+Repair margins on routed wires
+==============================
+
+The last repair of both levels works on the routed wires. It extracts them
+once and times the slow and the fast corner with that nominal capacitance,
+while sign-off, and the flow's hand-off views and routed reports, take 1.12
+times it at the slow corner and 0.88 times at the fast one. The extraction
+itself matches sign-off's once every cut carries the technology LEF's
+resistance and the layout tool's earlier extraction engine is used. On the
+run 15 layouts the flow's scaled reading lay within 0.035 ns of sign-off on
+the 20 worst setup and hold endpoints of the engine at both corners, and
+within 0.068 ns at the top (see the run record flow_correlation).
+
+The margins cover what the nominal reading leaves out. On the same endpoints
+it read setup at the slow corner up to 0.183 ns (engine) and 0.281 ns (top)
+better than sign-off, so the setup margins are these figures rounded up to
+0.05 ns, plus 0.05 ns for the spread between runs: 0.25 ns for the engine and
+0.35 ns for the top. Hold binds only at the fast corner, where the nominal
+reading was at most 0.036 ns (engine) better than sign-off and at the top no
+better at all. Repair therefore aims at a hold slack of 0.05 ns at both
+levels, which leaves sign-off at least 0.014 ns on the worst endpoint, so
+hold at the fast corner is expected between 0.01 and 0.05 ns at sign-off.
+
+============================ ============= ============= =============
+figure (run 15 layouts)      engine        top           margin
+============================ ============= ============= =============
+setup, slow, largest gap     +0.183 ns     +0.281 ns     0.25 / 0.35 ns
+setup, slow, mean gap        +0.103 ns     +0.087 ns
+hold, fast, largest gap      +0.036 ns     -0.021 ns     0.05 ns
+hold, fast, mean gap         +0.018 ns     -0.004 ns
+============================ ============= ============= =============
 
 Scan
 ====
@@ -484,4 +532,7 @@ target                          what it does
 ``make top-gds``                the top's GDS with the engines' layouts merged
 ``make top-handoff``            the routed top's LEF, Liberty of each corner,
                                 netlist, SPEF, constraints and GDS
+``make check-antenna-strict``   the top's GDS against the strict antenna deck;
+                                fails on any marker, and its bad input
+                                ``check-antenna-strict-fault`` must fail
 =============================== ================================================
