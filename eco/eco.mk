@@ -1,6 +1,6 @@
 # Kit-update ECO of both levels
 
-.PHONY: eco eco-engine eco-engine-gds eco-engine-handoff eco-top eco-top-gds
+.PHONY: eco eco-engine eco-engine-gds eco-engine-handoff eco-top eco-top-gds eco-top-image
 
 # Frozen layouts
 # The ECO starts from each level's routed database as the frozen flow leaves
@@ -100,3 +100,12 @@ $(ECO_TOP)/final.gds: $(ECO_TOP)/gds.inputs
 eco-top-gds: $(ECO_TOP)/final.gds
 
 eco: eco-engine eco-engine-handoff eco-top eco-top-gds
+
+# Picture of the top ECO
+$(ECO_TOP)/hinterland_t1.png: $(ECO_TOP)/final.odb flow/save_image.tcl
+	@QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(ECO_TOP)/final.def IMAGE_FILE=$@ IMAGE_RESOLUTION=4 \
+	  IMAGE_LEFS="$(ECO_ENGINE_HANDOFF)/t1_engine.lef" openroad -no_init -no_splash -exit flow/save_image.tcl > $(ECO_TOP)/image.log 2>&1 \
+	  || { tail -5 $(ECO_TOP)/image.log; exit 1; }
+	@tail -1 $(ECO_TOP)/image.log
+
+eco-top-image: $(ECO_TOP)/hinterland_t1.png

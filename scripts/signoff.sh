@@ -1,43 +1,114 @@
 #!/usr/bin/env bash
-# Whole sign-off of both levels
+# Whole sign-off of the frozen and ECO levels
 set -u
 cd "$(dirname "$0")/.."
 
 out=build/signoff_steps
 mkdir -p "$out"
+rm -f "$out"/*.status
 passed=0
 failed=0
 failures=()
-record=${SIGNOFF_RECORD:+--record}
 
-# Run one step, log it, and count it
-step() {
+# Sign-off bars
+# A recording run writes each level's figures to runs/signoff.csv. Otherwise
+# every level runs with the release bars, which also compare its figures with
+# that file.
+if [ -n "${SIGNOFF_RECORD:-}" ]; then
+  bars=(--record)
+else
+  bars=(--release)
+fi
+cores=${SIGNOFF_CORES:-6}
+
+# Run one step, log it, and leave its verdict in a status file
+run_step() {
   local name=$1
   shift
   local log="$out/$name.log"
   local start=$SECONDS
   echo "signoff: $name: $*"
   if "$@" > "$log" 2>&1; then
-    passed=$((passed + 1))
+    echo pass > "$out/$name.status"
     echo "signoff: $name: pass ($((SECONDS - start)) s)"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
+    echo fail > "$out/$name.status"
     echo "signoff: $name: FAIL ($((SECONDS - start)) s), see $log"
   fi
-  grep -E "^SIGNOFF |check: (PASS|FAIL)|banned cells: |flat timing: |scan: .*(PASS|FAIL)|xreset: .*(PASS|FAIL)" "$log" | tail -3 | sed 's/^/    /'
+  grep -E "^SIGNOFF |check: (PASS|FAIL)|check: .*(PASS|FAIL)$|banned cells: |flat timing: |scan: .*(PASS|FAIL)|xreset: .*(PASS|FAIL)|test: (PASS|FAIL)" \
+    "$log" | tail -3 | sed 's/^/    /'
 }
 
-# Engine to GDS and its hand-off views, then its sign-off
-# The top's sign-off reads the engine's report, so the engine goes first.
+# Count the verdicts of the given steps
+count() {
+  local name
+  for name in "$@"; do
+    if [ "$(cat "$out/$name.status" 2>/dev/null)" = pass ]; then
+      passed=$((passed + 1))
+    else
+      failed=$((failed + 1))
+      failures+=("$name")
+    fi
+  done
+}
+
+step() {
+  run_step "$@"
+  count "$1"
+}
+
+# Layouts
+# The frozen levels come first, since each ECO starts from their routed
+# databases, and each engine's views before its top.
 step engine_layout make engine-route engine-handoff
-step engine_signoff signoff run signoff/t1_engine.toml $record
-
-# Top to GDS with the engines merged, then its sign-off
 step top_layout make top-route top-gds
-step top_signoff signoff run signoff/hinterland_t1.toml $record
+step kit make kit
 
-# Own checks on the signed layouts
+# Frozen levels on the new capacitance, before the ECO
+# Sign-off's timing checks with the ECO configurations read the frozen
+# databases, and flat timing reads their extraction with the derived rules.
+# These are the figures before the ECO, so their verdicts are printed but not
+# counted.
+BEFORE_ENGINE_SIGNOFF=build/signoff/t1_engine_eco_before
+BEFORE_TOP_SIGNOFF=build/signoff/hinterland_t1_eco_before
+run_step engine_before signoff run signoff/t1_engine_eco.toml --only slack,electrical -j "$cores" \
+  -D layout=build/flow/t1_engine --out "$BEFORE_ENGINE_SIGNOFF"
+run_step top_before signoff run signoff/hinterland_t1_eco.toml --only slack,electrical -j "$cores" \
+  -D layout=build/flow/hinterland_t1 -D engine=build/flow/t1_engine \
+  -D engine_report=build/signoff/t1_engine/report.json --out "$BEFORE_TOP_SIGNOFF"
+run_step flat_timing_before make flat-timing FLAT=build/flat_before FLAT_ENGINE_SIGNOFF=$BEFORE_ENGINE_SIGNOFF \
+  FLAT_TOP_NETLIST=build/flow/hinterland_t1/final.v \
+  FLAT_TOP_SPEF_slow=$BEFORE_TOP_SIGNOFF/parasitics/slow_1p08V_125C.spef \
+  FLAT_TOP_SPEF_fast=$BEFORE_TOP_SIGNOFF/parasitics/fast_1p32V_m40C.spef
+run_step banned_before python3 scripts/count_banned.py build/flow/t1_engine/final.def build/flow/hinterland_t1/final.def
+
+# ECO levels
+step engine_eco_layout make eco-engine eco-engine-handoff
+step top_eco_layout make eco-top eco-top-gds
+
+# Sign-offs, frozen and ECO side by side, and the strict antenna deck
+# Within each pair the engine goes first, because the top's sign-off reads
+# the engine's report. The strict antenna deck runs on one core for about
+# half an hour a top, and its bad input for about an hour, so they run beside
+# the sign-offs.
+(
+  run_step engine_signoff signoff run signoff/t1_engine.toml -j "$cores" "${bars[@]}"
+  run_step top_signoff signoff run signoff/hinterland_t1.toml -j "$cores" "${bars[@]}"
+) &
+(
+  run_step engine_eco_signoff signoff run signoff/t1_engine_eco.toml -j "$cores" "${bars[@]}"
+  run_step top_eco_signoff signoff run signoff/hinterland_t1_eco.toml -j "$cores" "${bars[@]}"
+) &
+(
+  run_step antenna_strict make check-antenna-strict
+  run_step eco_antenna_strict make check-antenna-strict ANTENNA_GDS=build/flow/hinterland_t1_eco/final.gds \
+    ANTENNA_STRICT=build/antenna_strict_eco
+) &
+run_step antenna_strict_fault make check-antenna-strict-fault &
+wait
+count engine_signoff top_signoff engine_eco_signoff top_eco_signoff antenna_strict eco_antenna_strict antenna_strict_fault
+
+# Own checks of the frozen levels
 # Flat timing reads the top's routed netlist with sign-off's extraction of it.
 TOP_SIGNOFF=build/signoff/hinterland_t1
 FLAT_TOP="FLAT_TOP_NETLIST=build/flow/hinterland_t1/final.v \
@@ -50,14 +121,40 @@ step reset_four_state make -C tests/xreset rtl netlist
 step ir_sum make check-ir-sum
 step current make check-current
 step top_floorplan make check-top-floorplan
+step correlation make flow-correlation
 
-# Cells that the kit update bans, counted for the ECO that takes it
-step banned_cells python3 scripts/count_banned.py build/flow/t1_engine/final.def build/flow/hinterland_t1/final.def
+# Own checks of the ECO levels
+# The same checks read the ECO's layouts, netlists and sign-off reports.
+ECO_ENGINE=build/flow/t1_engine_eco
+ECO_TOP=build/flow/hinterland_t1_eco
+ECO_ENGINE_SIGNOFF=build/signoff/t1_engine_eco
+ECO_TOP_SIGNOFF=build/signoff/hinterland_t1_eco
+ECO_LEVELS="SIGNOFF_t1_engine=$ECO_ENGINE_SIGNOFF SIGNOFF_hinterland_t1=$ECO_TOP_SIGNOFF \
+  ROUTED_t1_engine=$ECO_ENGINE/final ROUTED_hinterland_t1=$ECO_TOP/final CHECKS=build/checks_eco"
+ECO_FLAT="FLAT=build/flat_eco FLAT_ENGINE_NETLIST=$ECO_ENGINE/final.v FLAT_ENGINE_DEF=$ECO_ENGINE/final.def \
+  FLAT_ENGINE_SIGNOFF=$ECO_ENGINE_SIGNOFF FLAT_TOP_NETLIST=$ECO_TOP/final.v \
+  FLAT_TOP_SPEF_slow=$ECO_TOP_SIGNOFF/parasitics/slow_1p08V_125C.spef \
+  FLAT_TOP_SPEF_fast=$ECO_TOP_SIGNOFF/parasitics/fast_1p32V_m40C.spef"
+ECO_NETLISTS="ENGINE_NETLIST=$PWD/$ECO_ENGINE/final.v TOP_NETLIST=$PWD/$ECO_TOP/final.v"
+step eco_changes_engine make check-eco ECO_LEVEL=t1_engine
+step eco_changes_top make check-eco ECO_LEVEL=hinterland_t1
+step eco_power_sources make check-power-sources POWER_SOURCES_CONFIG=signoff/hinterland_t1_eco.toml
+step eco_flat_timing make flat-timing $ECO_FLAT
+step eco_scan_shift make -C tests/scan engine top $ECO_NETLISTS SIM_BUILD=$PWD/build/sim/scan_eco
+step eco_reset_four_state make -C tests/xreset netlist $ECO_NETLISTS SIM_BUILD=$PWD/build/sim/xreset_eco
+step eco_ir_sum make check-ir-sum $ECO_LEVELS
+step eco_current make check-current $ECO_LEVELS
+step eco_top_floorplan make check-top-floorplan TOP_FLOORPLAN_DB=$ECO_TOP/final.odb CHECKS=build/checks_eco
+step kit_check make kit-check
+
+# Hand-off views of the ECO levels
+step handoff make handoff
 
 # Bad inputs that the own checks must catch
 step faults make flat-timing-fault $FLAT_TOP check-power-sources-fault check-ir-sum-fault check-current-fault check-top-floorplan-fault
 step scan_faults make -C tests/scan fault
 step reset_faults make -C tests/xreset fault
+step eco_faults make check-eco-fault kit-check-fault kit-derive-fault handoff-check-fault
 
 if [ ${#failures[@]} -gt 0 ]; then
   echo "signoff: failed: ${failures[*]}"
