@@ -643,8 +643,8 @@ errors +seed=5                            records that fail the header check or 
                                           raw refinement passes that wait for a bank, on engine 2
 corners                                   corner-case block shapes and pass counts on engine 1
 same_engine                               ENGINE_EN = 0 stopping dispatch at a good header, every record
-                                          on engine 0, and MIDPOINT changed between records that one
-                                          engine holds
+                                          on engine 0, MIDPOINT changed between records that one
+                                          engine holds, then the lane_stall case on engine 0
 registers                                 reset values and every access rule of the registers, decoding
                                           in ``test_mode``, and BLOCKS read while records leave
 reset_core                                two core resets in mid-record and mid-block, CONTROL written
@@ -669,17 +669,35 @@ Mutant survivors
 Sign-off draws 30 mutants over all modules and 20 more in control logic at each level. In
 run 15, 3 of 30 and 6 of 20 survived at the engine, and 4 of 30 and 1 of 20 at the top.
 The check of the counters' release catches top mutant 23, which releases the counters
-without their synchronizer. The others are listed below. A mutant that cannot be seen
-changes no output at the ports in any cycle, for any input. One that is not reached can
-change a beat, but only under a timing that no committed case produces. These reasons come
-from reading the mutated line and what it drives, and none of them was proved.
+without their synchronizer. The lane_stall case, which the same_engine run sends after the
+MIDPOINT change and which run 15 did not have, catches engine mutants 15 and 101. A run of
+the engine's bench and mutant checks alone with that case (``signoff run`` with ``--only
+bench,mutants``) leaves 2 of 30 and 5 of 20. The others are listed below. A mutant that
+cannot be seen changes no output at the ports in any cycle, for any input. One that is not
+reached can change a beat, but only under a timing that no committed case produces. These
+reasons come from reading the mutated line and what it drives, and none of them was proved.
 
-Runs of a copy of the RTL with the engine's mutants 15, 101 and 110 applied by hand, which
-is not kept, caught none of them over 80 variations of case, engine, gaps on ``cs_``,
-back-pressure on ``cf_`` and pauses between records. A counter in that copy found that the
-lanes stall in mid-scan only a few times in a run, at pass starts or on a flag write that
-waits for its bank. Catching them needs a case that makes a lane stall at such a column,
-which the committed cases do not hold, so they stay listed as misses.
+Mutants 15 and 101 change a beat only when a lane stalls in mid-stripe. The MQ lane wins
+every bank, and the prefetch otherwise keeps ahead of the decoding, so the lanes stall there
+only when their byte window runs dry. The lane_stall case makes them run dry. Each of its
+six groups sends a 16x16 block, a record that fails the header check and a 2x2 block padded
+to 1,400 bytes, all to engine 0. The parser drops the failed record one word a cycle while
+the block decodes, and then the 175 segment words of the padded record take the segment
+store in every cycle. The length of the failed record places that burst a few cycles after a
+chosen pass of the block starts, when the lane's prefetch holds a word or less, so the lane
+stalls in a lower stripe. Four groups aim at raw lane 0 in an SP pass, at a column whose
+row above differs from the next one's (mutant 101). Two groups aim at the MQ lane in an SP
+pass, after it has entered a column below a negative sample (mutant 15). In the run above,
+mutant 101 changed beats of the first group's block and mutant 15 of the fifth's. The
+lengths were found by running a copy of the RTL with each mutant applied by hand, which is
+not kept, and each group caught its mutant there when sent alone. They hold for the present
+cycle timing of the engine, and a change to the prefetch, the sequencer or the lanes can
+move the bursts away from these passes.
+
+Mutant 110 is still not reached. A probe in that copy saw the MQ lane's scan reach a word
+whose read was still in flight only where it enters a stripe at a later group, past a group
+that it skips. In every case tried, the queue entry that the word reuses then held an
+earlier word with no flag set, like the word being read, so the stale bits matched.
 
 ====== ====== =================================================== ====================================================
 level  mutant change                                              why the bench does not catch it
@@ -716,12 +734,6 @@ top    28     engine 3's MQ lane takes group 0 as open when it    cannot be seen
 top    9      engine 3's segment store arbiter keeps a fixed      cannot be seen as a beat: every lane still gets its
               order instead of round robin                        bytes, so only cycle counts change, and the
                                                                   specification gives no cycle bound for one engine
-engine 15     MQ lane never loads ``c_above_sign``                not reached: row 0's sign context changes only when
-                                                                  the lane stalls between entering a column and coding
-                                                                  its row 0, below a negative sample
-engine 101    raw lane 0 moves its row above on a stalled column  not reached: row 0's coding changes only when raw
-                                                                  lane 0 stalls at a column whose row above differs
-                                                                  from the next one's
 engine 110    MQ lane takes the second queued flag word before    not reached: the window changes only when the scan
               its read returns                                    reaches a word whose read is still in flight and
                                                                   the stale entry holds other bits

@@ -486,6 +486,93 @@ def bank_conflict_records():
     return records
 
 
+# Lanes that run dry in mid-stripe
+
+STALL_PAD_BYTES = 1400
+
+
+def raw_stall_block(rng, width, height):
+    """Stripe 0 significant from the top plane, the bottom row of every stripe significant
+    at even columns only, and samples below 4 elsewhere, which the raw SP passes code."""
+    coeffs = []
+    for row in range(height):
+        line = []
+        for column in range(width):
+            sign = -1 if rng.random() < 0.5 else 1
+            if row % 4 == 3:
+                magnitude = 40 if column % 2 == 0 else 0
+            elif row < 4:
+                magnitude = 60
+            else:
+                magnitude = rng.choice((0, 2, 3, 1))
+            line.append(sign * magnitude)
+        coeffs.append(line)
+    coeffs[0][0] = 63
+    return coeffs
+
+
+def mq_stall_block(rng, width, height, planes):
+    """Stripe 0 and the negative bottom row of every stripe significant from the top plane,
+    so that the MQ SP passes code row 0 of the lower stripes below a negative sample."""
+    top = (1 << planes) - 1
+    coeffs = []
+    for row in range(height):
+        line = []
+        for column in range(width):
+            if row % 4 == 3:
+                value = -rng.randint(top // 2 + 1, top)
+            else:
+                if row < 4:
+                    magnitude = rng.randint(top // 2 + 1, top)
+                else:
+                    magnitude = rng.randint(0, top // 2)
+                value = -magnitude if rng.random() < 0.5 else magnitude
+            line.append(value)
+        coeffs.append(line)
+    coeffs[0][0] = top
+    return coeffs
+
+
+def stall_records():
+    tag = 0xA000
+    records = []
+
+    def add(record):
+        nonlocal tag
+        records.append(record)
+        tag += 1
+
+    # Each group sends a 16x16 block, then a record that fails the header check, which the
+    # parser drops one word a cycle, then a 2x2 block padded to 1,400 bytes. The padded
+    # record's words take the segment store in every cycle while the block decodes, so its
+    # lanes run dry. The dropped record's length places that burst a few cycles after a
+    # chosen pass starts, when the lane's prefetch holds one word or less. These lengths
+    # fit the engine's present cycle timing and must be found again if it changes.
+    groups = (("raw", 104, 1694), ("raw", 106, 1694), ("raw", 101, 1700), ("raw", 105, 1700),
+              ("mq", 100, 412), ("mq", 100, 418))
+    for index, (lane, seed, gap_words) in enumerate(groups):
+        rng = random.Random(seed)
+        if lane == "raw":
+            coeffs = raw_stall_block(rng, 16, 16)
+        else:
+            coeffs = mq_stall_block(rng, 16, 16, 6)
+        orient = rng.randrange(4)
+        segments = encode_block_detail(coeffs, 6, orient).segments
+        add(Record(write_record(tag, 16, 16, orient, 6, segments),
+                   "16x16 planes 6 passes %d, %s lane stall pattern" % (len(segments), lane)))
+
+        filler = random.Random(9100 + index)
+        words = [header_word(tag, 8, 8, LH, 8, 10, 80, style=0x05)]
+        words += [filler.getrandbits(64) for _ in range(gap_words - 1)]
+        add(Record(words, "style 0x05, %d words dropped by the parser" % gap_words))
+
+        segments = encode_block_detail([[1, 0], [0, -1]], 1, LL).segments
+        segments[-1] = segments[-1] + b"\xff" * (STALL_PAD_BYTES - sum(map(len, segments)))
+        add(Record(write_record(tag, 2, 2, LL, 1, segments),
+                   "2x2 planes 1, %d bytes of 0xFF padding" % STALL_PAD_BYTES))
+    return records
+
+
 # Reset runs
 
 def reset_records(seed, base):
@@ -528,6 +615,7 @@ CASES = {
     "reset_ahb": (reset_ahb_records, 1),
     "reset_ahb_nomid": (reset_ahb_records, 0),
     "bank_conflict": (bank_conflict_records, 1),
+    "lane_stall": (stall_records, 1),
 }
 
 

@@ -820,6 +820,11 @@ module hinterland_t1_tb;
     check_counters("after the stream");
     test_midpoint_change();
     check_counters("after the MIDPOINT change");
+
+    // Starve the lanes in mid-stripe with a long record written while a block decodes
+    start_stream("lane_stall", "lane_stall", 0, 100);
+    wait_stream("lane_stall");
+    check_counters("after the lane stalls");
   endtask
 
   // Change MIDPOINT between records that one engine holds at the same time. Records 0, 2
