@@ -95,9 +95,50 @@ slow, setup           +0.103 / +0.183  +0.087 / +0.281
 fast, hold            +0.018 / +0.036  -0.004 / -0.021
 ===================== ================ ================
 
-The engine now lies within 0.05 ns of sign-off on all 80 endpoints. At the
-top, 2 of the 20 worst setup endpoints at the slow corner lie beyond it, on
-the pessimistic side: ``u_dispatch.g_engine[1].u_forward_gate`` (-0.068 ns)
-and ``u_dispatch.engine_ready[1]`` (-0.059 ns). Their paths run along the
+On the run 15 layouts the engine then lay within 0.05 ns of sign-off on all
+80 endpoints. At the top, 2 of the 20 worst setup endpoints at the slow
+corner lay beyond it, on the pessimistic side:
+``u_dispatch.g_engine[1].u_forward_gate`` (-0.068 ns) and
+``u_dispatch.engine_ready[1]`` (-0.059 ns). Their paths run along the
 engines' edges, where the flow's extraction still reads 1 to 7% more
-capacitance on some nets than sign-off's. This is left as it is.
+capacitance on some nets than sign-off's.
+
+Run 16
+======
+
+Both levels were laid out again with the fixed extraction and the new
+margins (run 16; see the run record closure_relayout) and compared with a
+slack and electrical run of sign-off on the same databases:
+
+===================== ================ ================
+scaled reading        engine           top
+===================== ================ ================
+slow, setup           -0.008 / -0.067  -0.059 / -0.085
+slow, hold            -0.002 / -0.008  +0.001 / +0.008
+fast, setup           +0.000 / -0.003  -0.005 / -0.010
+fast, hold            -0.002 / -0.009  -0.000 / +0.005
+===================== ================ ================
+
+===================== ================ ================
+nominal reading       engine           top
+===================== ================ ================
+slow, setup           +0.126 / +0.175  +0.225 / +0.408
+fast, hold            +0.011 / +0.021  +0.001 / +0.011
+===================== ================ ================
+
+Hold lies within 0.021 ns at both corners and both levels, and setup at the
+fast corner within 0.010 ns. Setup at the slow corner is within 0.05 ns on 19
+of the engine's 20 worst endpoints (``u_mq_lane.sc_c[3][0]`` reads 0.067 ns
+worse in the flow) and on none of the top's worst five, which the flow reads
+0.080 to 0.085 ns worse than sign-off: ``u_dispatch.engine_ready[1]`` and
+``[2]`` and the head registers of engine 0's beat buffer in the merge. Every
+miss of the agreement is on the pessimistic side, where the layout tool's
+extraction still reads the small nets of long logic paths and some nets along
+the engines' edges 1 to 7% higher than sign-off's. It is left as it is: the
+flow then closes with more slack than it reports, and no figure that the
+flow gives is better than sign-off's by more than 0.021 ns.
+
+The nominal reading at the top's slow corner came out 0.408 ns better than
+sign-off on ``u_dispatch.engine_ready[1]``, over the setup margin of 0.35 ns.
+Because the scaled reading of the same path is 0.085 ns pessimistic, sign-off
+still read +0.125 ns there. The margin was left at 0.35 ns.

@@ -36,6 +36,9 @@ run  stage reached                WNS            TNS         hold        overflo
 11   sign-off slack, drc, rtl     +0.301 ns      0           +0.042 ns                           0                                  engine_bank_stage
 12   whole sign-off, PASS         +0.301 ns      0           +0.042 ns   4,734 tracks            0        66.1%                     engine_signoff_pass
 15   make signoff, PASS            +0.301 ns      0           +0.042 ns   4,734 tracks            0        66.1%                     make_signoff
+16   final, cut resistance fixed  +0.130 ns      0           +0.058 ns   2,672 tracks            0        65.7% (sign-off)          closure_relayout
+16   whole sign-off, PASS         +0.119 ns      0           +0.059 ns                           0                                  closure_relayout
+16   ECO, whole sign-off, PASS    +0.227 ns      0           +0.107 ns                           0        65.6% (sign-off)          eco
 ==== ============================ ============== =========== =========== ======================= ======== ========================= ================================
 
 Top
