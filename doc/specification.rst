@@ -855,14 +855,14 @@ did. Neighbours that the replacement pushes aside count as moved. A banned cell 
 removed or split into cells of new names counts as removed, and its new cells count as
 added. A banned master changed to another banned master counts as resized.
 
-A level passes when the changed instances are fewer than 5% of the base. In the run 15
-layouts the base and the first count that fails are:
+A level passes when the changed instances are fewer than 5% of the base. In the frozen
+layouts of run 16, from which the ECO starts, the base and the first count that fails are:
 
 ============== ===================== ========== ========== ============
 level          standard cells (base) fill cells fails from banned cells
 ============== ===================== ========== ========== ============
-t1_engine      47,920                74,135     2,396      219
-hinterland_t1  15,342                54,525     768        449
+t1_engine      48,182                73,582     2,410      195
+hinterland_t1  14,082                56,127     705        188
 ============== ===================== ========== ========== ============
 
 Fault cases

@@ -22,12 +22,12 @@ hinterland_t1_eco,core_area_um2,1.0244e+07
 hinterland_t1_eco,die_area_um2,1.04234e+07
 hinterland_t1_eco,excepted_endpoints,362
 hinterland_t1_eco,exceptions,16
-hinterland_t1_eco,hold_slack_ns,0.081178
+hinterland_t1_eco,hold_slack_ns,0.078374
 hinterland_t1_eco,max_delays_ns,7.4
 hinterland_t1_eco,multicycles,12
 hinterland_t1_eco,period_ns,7.407
 hinterland_t1_eco,power_mw,133.926
-hinterland_t1_eco,setup_slack_ns,0.546119
+hinterland_t1_eco,setup_slack_ns,0.1839
 hinterland_t1_eco,synth_cells,6224
 hinterland_t1_eco,timed_endpoints,12834
 hinterland_t1_eco,wire_length_um,2.19729e+06
@@ -54,12 +54,12 @@ t1_engine_eco,core_area_um2,2.22859e+06
 t1_engine_eco,die_area_um2,2.26591e+06
 t1_engine_eco,excepted_endpoints,2532
 t1_engine_eco,exceptions,8
-t1_engine_eco,hold_slack_ns,0.107416
+t1_engine_eco,hold_slack_ns,0.111616
 t1_engine_eco,max_delays_ns,7.4
 t1_engine_eco,multicycles,9
 t1_engine_eco,period_ns,7.407
 t1_engine_eco,power_mw,31.5868
-t1_engine_eco,setup_slack_ns,0.22673
+t1_engine_eco,setup_slack_ns,0.058143
 t1_engine_eco,synth_cells,34546
 t1_engine_eco,timed_endpoints,43387
 t1_engine_eco,wire_length_um,3.88058e+06

@@ -8,6 +8,7 @@ import sys
 
 BANNED = ["sg13g2_buf_16", "sg13g2_inv_16", "sg13g2_mux4_1", "sg13g2_dlygate4sd1_1"]
 CAPACITANCE_SCALE = 1.10
+CORNER_SCALES = {"slow": 1.12, "typ": 1.0, "fast": 0.88}
 NUMBER = r"[-+]?(?:\d+\.?\d*|\.\d+)(?:[eE][-+]?\d+)?"
 
 
@@ -72,7 +73,7 @@ def read_tech_lef(path):
 # Scale the capacitance tables of the extraction rules
 # A table row holds the spacing, the coupling and fringe capacitance, and the
 # resistance. Rows of the RESOVER tables hold resistance alone.
-def derive_rules(path, layer_names, scaled_numbers, changes):
+def derive_rules(path, layer_names, factors, changes):
     with open(path) as file:
         lines = file.read().split("\n")
 
@@ -85,7 +86,7 @@ def derive_rules(path, layer_names, scaled_numbers, changes):
     header = re.compile(r"Metal\s+(\d+)\s+(RESOVER|OVER|UNDER|DIAGUNDER)\s+\d+(?:\s+UNDER\s+\d+)?")
     dist = re.compile(rf"DIST\s+count\s+(\d+)\s+width\s+({NUMBER})")
     row = re.compile(rf"({NUMBER})(\s+)({NUMBER})(\s+)({NUMBER})(\s+)({NUMBER})\s*")
-    scaled_values = dict.fromkeys(scaled_numbers, 0)
+    scaled_values = dict.fromkeys(factors, 0)
     tables = 0
     table = None
     rows_left = 0
@@ -98,16 +99,17 @@ def derive_rules(path, layer_names, scaled_numbers, changes):
                 raise KitError(f"{path}:{number}: unparsed table row '{text}'")
             rows_left -= 1
             layer, name, resistance_table = table
-            if layer in scaled_numbers and not resistance_table:
+            if layer in factors and not resistance_table:
                 parts = list(match.groups())
                 for index, label in ((2, "coupling"), (4, "fringe")):
                     old = float(parts[index])
                     if old != 0.0:
-                        new = scaled(old)
+                        new = float(f"{old * factors[layer]:.6g}")
                         parts[index] = number_text(new)
                         scaled_values[layer] += 1
-                        changes.add(f"rules {layer_names[layer - 1]}", f"{name} spacing {parts[0]} {label}",
-                                    match.group(index + 1), parts[index])
+                        if changes is not None:
+                            changes.add(f"rules {layer_names[layer - 1]}", f"{name} spacing {parts[0]} {label}",
+                                        match.group(index + 1), parts[index])
                 line = line[: len(line) - len(line.lstrip())] + "".join(parts)
             output.append(line)
             continue
@@ -321,8 +323,18 @@ def main():
         print(f"derive kit: layers {' '.join(layer_names)}; capacitance times {CAPACITANCE_SCALE} on layers 1 to 6",
               flush=True)
 
-        outputs = {"rcx_patterns.rules": derive_rules(args.rules, layer_names, range(1, 7), changes),
+        update = dict.fromkeys(range(1, 7), CAPACITANCE_SCALE)
+        outputs = {"rcx_patterns.rules": derive_rules(args.rules, layer_names, update, changes),
                    "set_rc.tcl": derive_set_rc(args.set_rc, routing, cuts, changes)}
+
+        # Rules of each corner for sign-off
+        # Sign-off scales the kit's nominal rules by 1.12 at the slow corner and
+        # 0.88 at the fast one, but takes a project's own rules as given, so the
+        # derived rules are written once more with those factors on every layer.
+        for corner, factor in CORNER_SCALES.items():
+            print(f"derive kit: rules of the {corner} corner, capacitance times {factor} on top of the update", flush=True)
+            corner_factors = {layer: update.get(layer, 1.0) * factor for layer in range(1, len(layer_names) + 1)}
+            outputs[f"rcx_patterns_{corner}.rules"] = derive_rules(args.rules, layer_names, corner_factors, None)
         kept_cells = None
         for path in args.lib:
             outputs[os.path.basename(path)], kept = derive_liberty(path, changes)

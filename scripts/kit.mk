@@ -6,7 +6,8 @@ DERIVED_KIT := build/kit
 KIT_RULES := $(KIT)/rcx_patterns.rules
 KIT_SET_RC := $(KIT)/setRC.tcl
 KIT_CELL_LIBS := $(foreach corner,$(CORNERS),$(CELL_LIB_$(corner)))
-DERIVED_KIT_FILES := $(addprefix $(DERIVED_KIT)/,rcx_patterns.rules set_rc.tcl banned.txt cells.txt changes.txt \
+DERIVED_KIT_FILES := $(addprefix $(DERIVED_KIT)/,rcx_patterns.rules rcx_patterns_slow.rules rcx_patterns_typ.rules \
+  rcx_patterns_fast.rules set_rc.tcl banned.txt cells.txt changes.txt \
   $(notdir $(KIT_CELL_LIBS)))
 
 # Derive the kit

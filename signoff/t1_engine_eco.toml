@@ -25,19 +25,22 @@ start = "build/flow/t1_engine/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "logic"]
 
 # Wire capacitance 10% higher on Metal1 to TopMetal1
+# Sign-off takes a project's own rules as given at each corner, so each corner
+# reads the derived rules with the capacitance of its role (1.12 slow, 0.88
+# fast) on top, as sign-off does to the kit's nominal rules.
 [[corner]]
 name = "slow_1p08V_125C"
-rcx = "build/kit/rcx_patterns.rules"
+rcx = "build/kit/rcx_patterns_slow.rules"
 lib = "$cells/sg13g2_stdcell_slow_1p08V_125C.lib"
 
 [[corner]]
 name = "typ_1p20V_25C"
-rcx = "build/kit/rcx_patterns.rules"
+rcx = "build/kit/rcx_patterns_typ.rules"
 lib = "$cells/sg13g2_stdcell_typ_1p20V_25C.lib"
 
 [[corner]]
 name = "fast_1p32V_m40C"
-rcx = "build/kit/rcx_patterns.rules"
+rcx = "build/kit/rcx_patterns_fast.rules"
 lib = "$cells/sg13g2_stdcell_fast_1p32V_m40C.lib"
 
 [[macro]]
