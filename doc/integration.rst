@@ -11,10 +11,13 @@ AHB-Lite slave, clocks, resets and scan ports on the west edge, and feed its Top
 supply straps at both ends. What the block does at its ports is given in
 *hinterland-T1 interface*, and its function in *hinterland-T1 specification*.
 
-Timing, power and drop figures in this guide come from the layouts signed off in run 15
-(*make signoff, run 15*), before the kit update, unless a row names another source. The
-views that ``make handoff`` writes come from the kit-update ECO of those layouts, whose
-figures differ. The outline, the pins and the supply straps are the same in both.
+Timing, power and drop figures in this guide come from the kit-update ECO levels
+(``t1_engine_eco`` and ``hinterland_t1_eco``) that were laid out in run 16 and passed
+sign-off with the release bars in run 17 (*make signoff, run 17*), unless a row names
+another source. The run records *Run 16: both
+levels again, with the fixed extraction* and *Kit-update ECO* describe how they were
+built. The views are those that ``make handoff`` writes from the same run 16 ECO levels.
+The outline, the pins and the supply straps are those of the frozen levels.
 
 Placing the block
 =================
@@ -81,16 +84,20 @@ and 1.5% in the top. The figures below assume an ideal supply at each feed point
 drop of your grid up to the block's edges comes on top of them.
 
 ================================================= ===================== ======================
-figure (run 15)                                   engine                top
+figure (run 16, ECO levels)                       engine                top
 ================================================= ===================== ======================
-static IR drop, worst, VDD and VSS                0.065% and 0.064%     0.409% and 0.401%
-engine and top added, VDD and VSS                 0.474% and 0.465%
-supply current, worst share of the DC limit       0.563 (Via1 to Via4)  0.612 (Via1 to Via4)
-power over the workload, typical corner           30.07 mW              128.1 mW, engines
+static IR drop, worst, VDD and VSS                0.072% and 0.073%     0.429% and 0.420%
+engine and top added, VDD and VSS                 0.501% and 0.493%
+supply current, worst share of the DC limit       0.603 (Via1 to Via4)  0.621 (Via1 to Via4)
+power over the workload, typical corner           31.59 mW              133.9 mW, engines
                                                                         included
 ================================================= ===================== ======================
 
-At 1.2 V the block draws about 107 mA over the workload.
+The drop of each level comes from sign-off's drop check. The added row comes from the
+project's IR sum check, which adds each level's worst drop wherever it lies (VDD 0.862 mV
+and 5.150 mV, 6.012 mV in all). The current shares come from the project's current check
+against the technology LEF's limits, and the power from sign-off's power check. At 1.2 V
+the block draws about 112 mA over the workload.
 
 Clocks
 ======
@@ -107,35 +114,40 @@ synchronizer inside the block, so you need no phase or frequency relation betwee
 
 The block's own clock trees start at the ``core_clk`` and ``hclk`` pins. The Liberty
 models give their insertion delay as the earliest and latest clock tree paths. The table
-gives them for an input slew of 0.0966 ns, as ``make handoff-check`` prints them from the
-views of the run 15 layouts.
+gives the rising edge for an input slew of 0.0966 ns, read from the models of the run 16
+ECO views. The last column is the arrival at the register that the port budgets count
+from (see "Port budgets"), as ``make handoff-check`` prints it.
 
-=========== ========= ======================== =======================
-corner      clock     earliest sink            latest sink
-=========== ========= ======================== =======================
-slow        core_clk  3.150 ns                 4.845 ns
-typical     core_clk  1.906 ns                 2.974 ns
-fast        core_clk  1.215 ns                 1.934 ns
-slow        hclk      0.625 ns                 0.694 ns
-typical     hclk      0.397 ns                 0.442 ns
-fast        hclk      0.266 ns                 0.295 ns
-=========== ========= ======================== =======================
+=========== ========= ================ ================ =====================
+corner      clock     earliest sink    latest sink      budget reference
+=========== ========= ================ ================ =====================
+slow        core_clk  3.175 ns         4.338 ns         4.224 ns
+typical     core_clk  1.947 ns         2.711 ns         2.617 ns
+fast        core_clk  1.274 ns         1.811 ns         1.721 ns
+slow        hclk      0.791 ns         0.831 ns         0.845 ns
+typical     hclk      0.501 ns         0.535 ns         0.524 ns
+fast        hclk      0.336 ns         0.363 ns         0.343 ns
+=========== ========= ================ ================ =====================
 
 The earliest ``core_clk`` sinks are the engines' SRAM clock pins, which lead the engines'
 registers by about 0.5 ns by design. The latest are registers inside the engines. The
 block's own tree was balanced so that the top's registers and the engines' registers
-switch together at every port between them.
+switch together at the ports between them. In flat timing of the ECO levels (run 17),
+``core_clk`` reached the engines' registers 0.091 ns before the top's on average at the
+fast corner, and 0.231 ns before at the slow corner.
 
 Port budgets
 ============
 
 Every budget counts from the clock edge as it reaches a register of the block near the
 mean arrival of the block's own registers. The written constraints name that register as
-the ``-reference_pin`` of each input and output delay. In the views of the run 15 layouts
-the ``core_clk`` register is reached 4.517 ns after the ``core_clk`` pin at the slow
-corner, and the ``hclk`` register 0.666 ns after the ``hclk`` pin. An input delay is the
-time that your side may take after that edge to bring the value to the pin, and an output
-delay is the time that your side needs after the pin. The minimum of 0 ns on every port
+the ``-reference_pin`` of each input and output delay. In the views of the run 16 ECO
+levels the ``core_clk`` budgets count from ``u_dispatch.g_engine[1].repeat_data[35]``,
+which is reached 4.224 ns after the ``core_clk`` pin at the slow corner, and the ``hclk``
+budgets from ``u_cfg_cdc.skipped_count[2]``, reached 0.845 ns after the ``hclk`` pin. The
+clock table gives the other corners. An input delay is the time that your side may take
+after that edge to bring the value to the pin, and an output delay is the time that your
+side needs after the pin. The minimum of 0 ns on every port
 means that hold is met as long as your side adds no negative delay.
 
 =============== ========================================== ========= ============ ============
@@ -203,21 +215,21 @@ Scan and test mode
 In functional use, tie ``scan_en`` and ``test_mode`` to 0. Every flop except the first
 stage of each synchronizer is on one of six chains.
 
-======= ========= ============================================================
-chain   clock     flops
-======= ========= ============================================================
-0 to 3  core_clk  chain c of ``u_engine0``, then of ``u_engine1``, ``u_engine2``
-                  and ``u_engine3``
-4       core_clk  the top's own ``core_clk`` flops
-5       hclk      the top's own ``hclk`` flops
-======= ========= ============================================================
+======= ========= ========================================================= ==================
+chain   clock     flops                                                     length
+======= ========= ========================================================= ==================
+0 to 3  core_clk  chain c of ``u_engine0``, then of ``u_engine1``,          9,112 (chain 3:
+                  ``u_engine2`` and ``u_engine3``                           9,100)
+4       core_clk  the top's own ``core_clk`` flops                          2,792
+5       hclk      the top's own ``hclk`` flops                              87
+======= ========= ========================================================= ==================
 
 To shift, run both clocks at 25 MHz with ``scan_en`` and ``test_mode`` at 1, and hold
 ``core_rst_n`` and ``hresetn`` at 1. With ``test_mode`` at 1 the reset synchronizers are
 bypassed, so the tester drives the resets at the pins. Read each ``scan_out`` only while
 ``scan_en`` is 1, and one shift period apart. Every clock gate takes ``scan_en`` on its
-test enable. The scan shift simulation of run 15 shifted every chain of the routed
-netlists at 40 ns.
+test enable. The scan shift simulation shifted every chain of the routed netlists of the
+run 16 ECO levels at 40 ns without an error.
 
 Views
 =====
@@ -253,7 +265,8 @@ fast     1.32 V, -40 C     0.88 times
 The SRAM has no view at -40 C, so its -55 C view stands in at the fast corner. The wires
 are extracted with the derived kit's rules, which carry the kit update's 10% more wire
 capacitance on Metal1 to TopMetal1, and with each via at the technology LEF's
-resistance. Sign-off scales its own extraction by the same factors.
+resistance. Sign-off scales its own extraction by the same factors, at the ECO levels
+through derived rules of each corner.
 
 Each timing model is written in a session that holds its corner alone, because a session
 with several corners gives the fast model the slow corner's clock-to-output delay. The
@@ -294,23 +307,39 @@ engine's functional constraints, and passes only when the read-back stops on it.
 hand-off of the ECO engine with the top of run 15 was seen to fail the GDS comparison, as
 it must, since that top merges the engine of run 15.
 
-Timing of run 15
+Timing of run 17
 ================
 
-Sign-off timed the top of run 15 with the engines' timing models and its own extraction.
+Sign-off timed the ECO top of run 17 with the ECO engine's timing models and its own
+extraction, with the release bars (*make signoff, run 17*). The read-back columns are
+the slack that ``make handoff-check`` printed when it read the top's views back with each
+corner's SPEF.
 
-======== ========= ============ ============
-mode     corner    setup        hold
-======== ========= ============ ============
-func     slow      +0.267 ns    +0.255 ns
-func     typical   +1.722 ns    +0.142 ns
-func     fast      +2.544 ns    +0.066 ns
-shift    slow      +6.430 ns    +0.255 ns
-shift    fast      +7.019 ns    +0.066 ns
-======== ========= ============ ============
+======== ========= ============ ============ ============ ============
+mode     corner    sign-off     sign-off     read-back    read-back
+                   setup        hold         setup        hold
+======== ========= ============ ============ ============ ============
+func     slow      +0.184 ns    +0.274 ns    +0.139 ns    +0.280 ns
+func     typical   +1.850 ns    +0.148 ns    +1.838 ns    +0.148 ns
+func     fast      +2.657 ns    +0.078 ns    +2.645 ns    +0.078 ns
+shift    slow      +5.418 ns    +0.274 ns    +5.412 ns    +0.280 ns
+shift    typical   +6.218 ns    +0.172 ns    +6.214 ns    +0.176 ns
+shift    fast      +6.673 ns    +0.108 ns    +6.671 ns    +0.109 ns
+======== ========= ============ ============ ============ ============
 
-Read back on the views of the same layouts, OpenSTA gave +0.310 ns of setup slack and
-+0.258 ns of hold slack in the functional mode at the slow corner.
+The read-back reads the views' own extraction, which is the layout tool's and reads the
+top's worst setup paths a little more pessimistically than sign-off's (see "Known
+limits"). The engine passed its own sign-off in run 17 with +0.058 ns of setup slack at
+the slow corner and +0.112 ns of hold slack at the fast corner.
+
+Flat timing of the same layouts, with the four engines' routed netlists and sign-off's
+extraction of both levels, gave -0.397 ns of setup slack at the slow corner in the functional mode (TNS -0.946 ns), and
++0.078 ns of hold slack at the fast corner. The shift mode gave +5.419 ns and +0.108 ns.
+The miss is the raw ``core_rst_n`` on its way to the reset synchronizer of ``u_engine3``,
+which must arrive within its 7.4 ns bound. The top's sign-off times that path to the
+engine's pin, through the engine's timing model, with +0.194 ns to spare, and the engine's
+own input buffer and recovery time take about 0.59 ns more. It stands in the project's
+list of open items, and the known limits below say what it means for you.
 
 Known limits
 ============
@@ -318,13 +347,28 @@ Known limits
 * The timing models leave out path exceptions with ``-through`` or ``-to``. Their
   ``scan_out`` arcs are therefore timed within one clock period instead of the shift
   period, which is tighter than the constraints.
-* The SPEF comes from the layout tool's extraction, not from sign-off's. On the run 15
-  layouts it gave the top 0.043 ns and the engine 0.060 ns more setup slack at the slow
-  corner than sign-off's extraction did.
+* The raw ``core_rst_n`` reaches the reset synchronizer of ``u_engine3`` 0.397 ns after
+  its 7.4 ns bound in flat timing at the slow corner (0.026 ns in the frozen levels). The
+  reset is released through that synchronizer, so by its structure the late arrival can
+  move the release inside ``u_engine3`` by one ``core_clk`` cycle, while the engine's
+  ports accept nothing until it is out of reset. This follows from reading the design
+  and was not simulated with delays.
+* Sign-off of the ECO levels in run 16 read the derived rules unscaled at every corner,
+  because sign-off takes a project's own rules as given. From run 17 on, each corner
+  reads derived rules with the corner's factor on top, as in the frozen levels.
+* The SPEF comes from the layout tool's extraction, not from sign-off's. On the frozen
+  layouts of run 16 it read the top's worst setup paths at the slow corner up to
+  0.085 ns more pessimistically than sign-off, and the engine's up to 0.067 ns. Hold and
+  the fast corner agreed within 0.021 ns (*Flow timing against sign-off's*, section
+  "Run 16"). The comparison was not repeated on the ECO layouts.
+* Sign-off of the ECO levels links the kit's own Liberty, not the derived one, because
+  its frozen check links the start layout, which still holds the banned cells. The
+  project's own ECO check excludes them instead, and found none of the four banned cells
+  in either ECO layout.
 * The design-rule deck ran without the kit's extra rules and without density, and the
   SRAMs and, at the top, the engines were black boxes to the top's DRC and LVS, judged
-  in their own runs. A stricter antenna deck for the diodes at the engines' edges ran
-  once by hand on run 15 with no marker.
+  in their own runs. The strict antenna deck for the diodes at the engines' edges found
+  no marker on the frozen top or on the ECO top in run 17.
 * Every gate-level simulation (sign-off's, the scan shift and the four-state run) ran
   without delays.
 * The MQ lane decodes a carry through the bytes 0xFF, 0x7F, 0xFF, 0x80 of a damaged

@@ -38,7 +38,10 @@ run  stage reached                WNS            TNS         hold        overflo
 15   make signoff, PASS            +0.301 ns      0           +0.042 ns   4,734 tracks            0        66.1%                     make_signoff
 16   final, cut resistance fixed  +0.130 ns      0           +0.058 ns   2,672 tracks            0        65.7% (sign-off)          closure_relayout
 16   whole sign-off, PASS         +0.119 ns      0           +0.059 ns                           0                                  closure_relayout
-16   ECO, whole sign-off, PASS    +0.227 ns      0           +0.107 ns                           0        65.6% (sign-off)          eco
+16   ECO, whole, corners unscaled +0.227 ns      0           +0.107 ns                           0        65.6% (sign-off)          eco
+16   ECO, slack, corners scaled   +0.058 ns      0           +0.112 ns                                                              eco
+17   make signoff, release, PASS  +0.119 ns      0           +0.059 ns                           0                                  make_signoff_17
+17   ECO, release, PASS           +0.058 ns      0           +0.112 ns                           0                                  make_signoff_17
 ==== ============================ ============== =========== =========== ======================= ======== ========================= ================================
 
 Top
@@ -107,6 +110,10 @@ routed margin 0.6                sign-off slack, electrical  +0.267 ns    0     
 outline fixed, run 14            final, GDS, hand-off views  +0.310 ns    0            +0.076 ns    not recorded  0            top_signoff
 run 14                           whole sign-off, stopped     +0.267 ns    0            +0.066 ns                  0            top_signoff
 make signoff, run 15             whole sign-off, PASS        +0.267 ns    0            +0.066 ns    219 tracks    0            make_signoff
+run 16, fixed extraction         final, GDS, hand-off views  +0.040 ns    0            +0.029 ns    727 tracks    0            closure_relayout
+run 16                           whole sign-off, PASS        +0.125 ns    0            +0.029 ns                  0            closure_relayout
+make signoff, run 17             release, PASS               +0.125 ns    0            +0.029 ns                  0            make_signoff_17
+ECO, run 17                      release, PASS               +0.184 ns    0            +0.078 ns                  0            eco
 ================================ =========================== ============ ============ ============ ============= ============ ============
 
 The runs of top_route_4 and top_route_5 read the engine of RTL freeze, of 1,548.96 x
