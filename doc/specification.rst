@@ -617,6 +617,77 @@ for a 64x64 block and 11,590 on average, and 101% of the budget on average for b
 measures the figure that counts, ``FIGURE coefficients_per_cycle``, with the small blocks
 reported beside it.
 
+Raw lane rate
+-------------
+
+A raw lane decodes one column in every cycle of a run. A run is the unbroken stay of the
+lane in its column state: it starts with the first column of a coded group and goes on
+into the next group while that group is coded and its first flag word is already in the
+lane's queue, so in a 64-column stripe with every group coded a run is the whole stripe
+row. Between runs the lane spends cycles that take no column. Entering a stripe costs 5
+cycles, because the lane asks for the stripe's first flag word only once the stripe is
+granted, the request leaves from a register, the word returns three cycles after its
+grant and passes the queue register, and the cycle that enters the run loads the word
+without decoding a column. Leaving a stripe costs 5 more: the cycle that requests the
+next stripe, the pass back through the group state after the last column, and three
+cycles in which the last flag word and the last plane word are written back one after the
+other. A 64x64 pass with every group coded therefore takes 1,185 cycles for 1,024
+columns, even with every input ready.
+
+``make -C tests/lane_rate peak`` checks the run rate on the raw lane unit bench
+(``tb_raw_lane``), with eight 64x64 cases that its case generator makes with ``--peak``
+and seed 1 (four SP, four MR, every group coded, whole segments). The byte window, the
+bank and the stripe grants are ready in every cycle. A monitor bound to the lane asserts
+that every cycle of a run takes a column and compares the columns taken with the
+reference model's visits. ``make -C tests/lane_rate faults`` shows that the assertion
+fails when the same cases run with 30% stalls.
+
+The sustained rate comes from ``make -C tests/lane_rate workload``, which runs the bench's
+workload run with the monitor bound to all eight raw lanes. A lane is busy in every cycle
+between the one in which it accepts a pass command and the one in which ``cmd_ready`` is
+high again, and each busy cycle falls in exactly one class of the table. The run fails
+when a cycle falls in no class or in two, when the classes of a lane do not add up to its
+busy cycles, or when the columns taken differ from the reference model's visits (64,654
+SP and 56,014 MR columns on the workload case).
+
+======================= ==================================================== ========= =======
+class                   the lane                                             cycles    share
+======================= ==================================================== ========= =======
+taken                   decodes a column                                     120,668   48.62%
+stripe grant            waits for its stripe, which an earlier pass has not  105,093   42.35%
+                        yet written back
+group start             waits for a run's first flag word, or enters the run 11,692    4.71%
+stripe change           requests the next stripe, leaves the last group or   10,008    4.03%
+                        writes back the last words of the stripe
+group skip              skips a group with no coded sample                   567       0.23%
+pass end                ends the pass                                        138       0.06%
+write slot              holds a column whose flag or plane word must wait    15        0.01%
+                        for the previous write-back
+bits                    holds a column for want of eight bits in its buffer  0         0
+flag read               holds a column whose right-hand flag word is still   0         0
+                        being read
+bank arbitration        waits on a bank request that another requester won   0         0
+busy                                                                         248,181   100%
+======================= ==================================================== ========= =======
+
+The figures are summed over the eight lanes of the workload case:
+
+================================================ ==========================================
+figure                                           value
+================================================ ==========================================
+run rate, peak cases                             1.0000 columns a cycle
+pass rate, peak cases                            0.8641 columns a cycle
+sustained rate, workload case                    0.4862 columns a busy cycle (SP 0.5277,
+                                                 MR 0.4457)
+sustained rate without stripe grant cycles       0.8433 columns a cycle
+sustained rate, small-block case                 0.2984 columns a busy cycle
+================================================ ==========================================
+
+The raw lanes spend most of their waiting on the wavefront, behind passes of the MQ lane,
+which sets the pace. The run prints each figure as a ``FIGURE`` line
+(``raw_lane_peak_columns_per_cycle``, ``raw_lane_sustained_columns_per_cycle`` and one
+``raw_lane_stall_CLASS_cycles`` line for each class).
+
 Verification
 ============
 

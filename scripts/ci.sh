@@ -49,6 +49,7 @@ step documents bash -c 'for f in README.rst doc/*.rst runs/*.rst model/README.rs
 step unit_engine tests/unit/engine/run.sh all
 step unit_top tests/unit/top/run.sh
 step latency tests/latency/run.sh
+step lane_rate tests/lane_rate/run.sh
 
 # Sign-off of sources and bench at both levels
 step signoff_engine_function signoff run signoff/t1_engine.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff/t1_engine

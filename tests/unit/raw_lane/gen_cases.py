@@ -37,10 +37,11 @@ def random_size(rng):
     return rng.randint(1, 64)
 
 
-def fill_flags(rng, state, kind, style):
+def fill_flags(rng, state, kind, style, density=None):
     """Set random flags in the block; style shapes where significant samples are."""
     width, height = state.width, state.height
-    density = rng.choice((0.0, 0.01, 0.03, 0.1, 0.3, 0.6, 0.9))
+    if density is None:
+        density = rng.choice((0.0, 0.01, 0.03, 0.1, 0.3, 0.6, 0.9))
     corners = []
     if style == "corners":
         # Isolated samples on group and stripe corners
@@ -75,14 +76,24 @@ def flag_image(state, rng_words):
     return image
 
 
-def make_case(rng, index):
+def make_case(rng, index, peak=False):
     kind = SP if rng.random() < 0.6 else MR
     width = random_size(rng)
     height = random_size(rng)
     plane = rng.randint(0, 11)
     style = "corners" if rng.random() < 0.15 else "random"
+    density = None
+    if peak:
+        # Full 64x64 blocks of both pass types, no group skipped
+        kind = SP if index % 2 == 0 else MR
+        width = height = 64
+        style = "random"
+        density = 0.3
     state = BlockState(width, height, 0)
-    fill_flags(rng, state, kind, style)
+    fill_flags(rng, state, kind, style, density)
+    while peak and not all(all(row) for row in state.group_sig):
+        state = BlockState(width, height, 0)
+        fill_flags(rng, state, kind, style, density)
 
     # Stale words outside the block and stale plane bits
     garbage_flags = [rng.getrandbits(64) for _ in range(256)]
@@ -97,7 +108,7 @@ def make_case(rng, index):
             if state.group_sig[stripe][group]:
                 summary |= 1 << (4 * stripe + group)
     extra = 0
-    if rng.random() < 0.15:
+    if rng.random() < 0.15 and not peak:
         # Summaries may hold more than the block: a later pass on the stripe above
         extra = rng.getrandbits(64)
         for stripe in range(16):
@@ -115,7 +126,7 @@ def make_case(rng, index):
     stats = PassStats(0, kind, plane, True, trial.stripes, width)
     (_significance_pass if kind == SP else _refinement_pass)(trial, plane, _Coder(decoder, True, stats, False), None)
     needed = decoder.bytes_read()
-    pick = rng.random()
+    pick = 1.0 if peak else rng.random()
     if pick < 0.2:
         length = rng.randint(0, needed)
     elif pick < 0.3:
@@ -173,6 +184,8 @@ def main():
     parser.add_argument("--cases", type=int, default=300)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--peak", action="store_true",
+                        help="full 64x64 blocks with every group coded and a whole segment")
     args = parser.parse_args()
 
     rng = random.Random(args.seed)
@@ -180,7 +193,7 @@ def main():
     short = 0
     with open(args.out, "w") as out:
         for index in range(args.cases):
-            words, kind, width, height, length, needed = make_case(rng, index)
+            words, kind, width, height, length, needed = make_case(rng, index, args.peak)
             counts[kind] += 1
             short += length < needed
             for value in words:
