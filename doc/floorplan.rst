@@ -149,6 +149,34 @@ registers, with a minimum of 0. That leaves 3.7 ns inside the engine for 0.65
 ns of work, and 3.5 ns outside for 0.9 ns. The budgets stand in
 ``signoff/t1_engine.toml``.
 
+The raw core reset must reach every reset synchronizer within 7.4 ns of the
+``core_clk`` edge at the top's pin, and the bound ignores clock latency. The
+top and the engines split it as they split the other port budgets. The
+engine's share covers its input buffer, its wire to the synchronizer and the
+synchronizer's recovery time. Flat timing of run 17 measured 0.603 ns of it
+in ``u_engine3`` at the slow corner: 0.365 ns from the pin to the flop's reset
+pin, under the 0.38 ns slew that the top drove into the pin, and 0.238 ns of
+recovery. The flow's largest known extraction error at the slow corner,
+0.085 ns, brings that to 0.69 ns, so each engine keeps 0.8 ns, and the top
+must reach the engines' pins within 6.6 ns. The engine's own constraints give
+``core_rst_n`` an input delay of 6.6 ns from the clock edge at the port.
+
+=========================================== ===========
+share of the 7.4 ns reset bound             time, ns
+=========================================== ===========
+top, port to the engine's pin               6.6
+engine, pin to the synchronizer (measured)  0.365
+recovery at the synchronizer (measured)     0.238
+spare inside the engine                     0.197
+=========================================== ===========
+
+The engine's own sign-off reads less of its share than flat timing does,
+because it drives the pin from a sg13g2_buf_4 with no input slew. The
+engine's timing model holds no check at ``core_rst_n``, since the model's
+setup arc would count the engine's clock latency against a bound that
+ignores it. The top bounds its wire to each engine's pin at 6.6 ns instead,
+and flat timing checks the whole 7.4 ns at every synchronizer.
+
 Clock tree and routing
 ----------------------
 

@@ -55,13 +55,14 @@ if {![info exists ::env(FLOW_STEP)] || $::env(FLOW_STEP) ne "synthesis"} {
 # With test_mode free, core_rst_n also reaches every reset pin behind the
 # synchronizers and strip reset registers through their bypass multiplexers,
 # which the tester drives at the shift pace, so those ways get the shift
-# period. Its way into the synchronizers, the strip reset registers and the
-# engines keeps the bound of one core_clk period from the ports' constraints.
+# period. Its way into the synchronizers and the strip reset registers keeps
+# the bound of one core_clk period from the ports' constraints, and its way to
+# the engines their share of it.
 # Sign-off holds test_mode at 0 in the functional mode and core_rst_n at 1 in
 # the shift mode, where the bypass carries nothing.
 if {![info exists ::env(FLOW_STEP)] || $::env(FLOW_STEP) ne "synthesis"} {
   set_max_delay 40.0 -ignore_clock_latency -from [get_ports core_rst_n]
   set_max_delay 7.4 -ignore_clock_latency -from [get_ports core_rst_n] \
-    -to [get_pins {u_engine*/core_rst_n u_core_reset_sync.*/RESET_B u_count_reset_sync.*/RESET_B
+    -to [get_pins {u_core_reset_sync.*/RESET_B u_count_reset_sync.*/RESET_B
       north_reset_stage*/RESET_B north_reset_stage*/D south_reset_stage*/RESET_B south_reset_stage*/D}]
 }

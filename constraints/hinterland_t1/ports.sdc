@@ -51,6 +51,16 @@ if {[info exists ::env(FLOW_STEP)] && $::env(FLOW_STEP) eq "synthesis"} {
   # Hold on a raw reset has no meaning across its synchronizer.
   set_false_path -hold -from [get_ports core_rst_n]
 
+  # Each engine keeps 0.8 ns of the bound for its own wire and recovery, so
+  # the top must reach the engines' pins in 6.6 ns (floorplan guide, "Port
+  # budgets"). The engines' timing views hold no check at core_rst_n. Flat
+  # timing links the engines' netlists, where the whole bound applies at
+  # their synchronizers and this one is left out.
+  set engine_reset_pins [get_pins -quiet u_engine*/core_rst_n -filter "is_hierarchical == 0"]
+  if {[llength $engine_reset_pins]} {
+    set_max_delay 6.6 -ignore_clock_latency -from [get_ports core_rst_n] -to $engine_reset_pins
+  }
+
   # Crossings
   # Every signal between the clocks passes a two-flop synchronizer or is data
   # held under a synchronized toggle, so each path is bounded to one core_clk

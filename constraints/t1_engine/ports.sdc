@@ -30,11 +30,19 @@ set_input_delay {*}$outside -min 0.0 [get_ports out_credit]
 # Core reset
 # core_rst_n is asynchronous and enters through the engine's reset
 # synchronizer, so its wire is bounded to one period and not held to hold.
-# Synthesis leaves the bound out, because with it every enable keeps its
-# multiplexer and no clock gate is inferred.
-set_input_delay {*}$outside 0.0 [get_ports core_rst_n]
+# The top takes 6.6 ns of the bound to reach the pin and the engine keeps
+# 0.8 ns (floorplan guide, "Port budgets"). The top's share stands here as the
+# input delay. It counts from the clock's edge at the port, because the bound
+# ignores clock latency.
+# Synthesis leaves the bound out and the input delay at 0, because with the
+# bound every enable keeps its multiplexer and no clock gate is inferred, and
+# without it the top's share would fall on every reset pin behind the
+# test-mode bypass.
 if {![info exists ::env(FLOW_STEP)] || $::env(FLOW_STEP) ne "synthesis"} {
+  set_input_delay -clock core_clk 6.6 [get_ports core_rst_n]
   set_max_delay 7.4 -ignore_clock_latency -from [get_ports core_rst_n]
   # Hold on the raw reset has no meaning across the synchronizer.
   set_false_path -hold -from [get_ports core_rst_n]
+} else {
+  set_input_delay -clock core_clk 0.0 [get_ports core_rst_n]
 }

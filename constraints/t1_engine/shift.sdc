@@ -10,6 +10,9 @@ set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
 set_case_analysis 1 [get_ports scan_en]
 # Bypass the reset synchronizers, so that the tester holds the resets.
 set_case_analysis 1 [get_ports test_mode]
+# Hold the core reset off while shifting. Through the bypass it would reach
+# every flop's reset pin within the top's share of the functional bound.
+set_case_analysis 1 [get_ports core_rst_n]
 
 # Ports
 source constraints/t1_engine/drivers.sdc

@@ -16,3 +16,9 @@ set_case_analysis 0 [get_ports test_mode]
 # port's driver into every arc and the top adds its own.
 set_load 0.010 [all_outputs]
 source constraints/t1_engine/ports.sdc
+
+# Core reset
+# Leave the check at core_rst_n out of the timing model. Its setup arc would
+# count the engine's clock latency against a bound that ignores it, and the
+# top bounds its wire to the pin by its own share instead.
+set_false_path -setup -from [get_ports core_rst_n]
