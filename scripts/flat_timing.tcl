@@ -241,6 +241,24 @@ foreach {direction pins} [list into $into out_of $out_of] {
   }
 }
 
+# Report the raw core reset at each engine's synchronizer
+# The top's sign-off bounds it to the engines' pins and each engine's own
+# sign-off from there, so only the flat netlist times the whole bound.
+if {$mode eq "func"} {
+  foreach engine $engines {
+    set sync_pins [get_pins -quiet $engine/u_reset_sync.u_sync.*/RESET_B]
+    if {[llength $sync_pins] != 2} {
+      error "flat timing: $engine has [llength $sync_pins] reset pins of its synchronizer, not 2"
+    }
+    set path [lindex [find_timing_paths -path_delay max -from [get_ports core_rst_n] -to $sync_pins -sort_by_slack] 0]
+    if {$path eq ""} {
+      error "flat timing: no path from core_rst_n into the synchronizer of $engine"
+    }
+    puts [format "flat timing: core_rst_n into %s's synchronizer, arrival %.3f ns, slack %.3f ns" \
+      $engine [get_property $path arrival] [get_property $path slack]]
+  }
+}
+
 # Leave the core_clk port budgets to the top's sign-off
 # They count from the mean clock arrival at the registers, which the flat
 # netlist takes over the engines' registers too and the top's sign-off over
