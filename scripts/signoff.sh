@@ -21,12 +21,23 @@ else
 fi
 cores=${SIGNOFF_CORES:-6}
 
-# Run one step, log it, and leave its verdict in a status file
+# Run one step in the folders that it writes, log it, and leave its verdict in
+# a status file
+# Each step empties its own folders first, so that files left by a stopped run
+# never reach the next one. Sign-off refuses a folder that holds files it did
+# not write. A layout step names no folder, since make redoes a stage whose
+# inputs changed and removes a target whose recipe was stopped.
 run_step() {
   local name=$1
-  shift
+  local folders=$2
+  shift 2
   local log="$out/$name.log"
   local start=$SECONDS
+  local folder
+  rm -f "$out/$name.status"
+  for folder in $folders; do
+    rm -rf "$folder"
+  done
   echo "signoff: $name: $*"
   if "$@" > "$log" 2>&1; then
     echo pass > "$out/$name.status"
@@ -60,9 +71,9 @@ step() {
 # Layouts
 # The frozen levels come first, since each ECO starts from their routed
 # databases, and each engine's views before its top.
-step engine_layout make engine-route engine-handoff
-step top_layout make top-route top-gds
-step kit make kit
+step engine_layout "" make engine-route engine-handoff
+step top_layout "" make top-route top-gds
+step kit "" make kit
 
 # Frozen levels on the new capacitance, before the ECO
 # Sign-off's timing checks with the ECO configurations read the frozen
@@ -71,20 +82,20 @@ step kit make kit
 # counted.
 BEFORE_ENGINE_SIGNOFF=build/signoff/t1_engine_eco_before
 BEFORE_TOP_SIGNOFF=build/signoff/hinterland_t1_eco_before
-run_step engine_before signoff run signoff/t1_engine_eco.toml --only slack,electrical -j "$cores" \
+run_step engine_before "$BEFORE_ENGINE_SIGNOFF" signoff run signoff/t1_engine_eco.toml --only slack,electrical -j "$cores" \
   -D layout=build/flow/t1_engine --out "$BEFORE_ENGINE_SIGNOFF"
-run_step top_before signoff run signoff/hinterland_t1_eco.toml --only slack,electrical -j "$cores" \
+run_step top_before "$BEFORE_TOP_SIGNOFF" signoff run signoff/hinterland_t1_eco.toml --only slack,electrical -j "$cores" \
   -D layout=build/flow/hinterland_t1 -D engine=build/flow/t1_engine \
   -D engine_report=build/signoff/t1_engine/report.json --out "$BEFORE_TOP_SIGNOFF"
-run_step flat_timing_before make flat-timing FLAT=build/flat_before FLAT_ENGINE_SIGNOFF=$BEFORE_ENGINE_SIGNOFF \
+run_step flat_timing_before build/flat_before make flat-timing FLAT=build/flat_before FLAT_ENGINE_SIGNOFF=$BEFORE_ENGINE_SIGNOFF \
   FLAT_TOP_NETLIST=build/flow/hinterland_t1/final.v \
   FLAT_TOP_SPEF_slow=$BEFORE_TOP_SIGNOFF/parasitics/slow_1p08V_125C.spef \
   FLAT_TOP_SPEF_fast=$BEFORE_TOP_SIGNOFF/parasitics/fast_1p32V_m40C.spef
-run_step banned_before python3 scripts/count_banned.py build/flow/t1_engine/final.def build/flow/hinterland_t1/final.def
+run_step banned_before "" python3 scripts/count_banned.py build/flow/t1_engine/final.def build/flow/hinterland_t1/final.def
 
 # ECO levels
-step engine_eco_layout make eco-engine eco-engine-handoff
-step top_eco_layout make eco-top eco-top-gds
+step engine_eco_layout "" make eco-engine eco-engine-handoff
+step top_eco_layout "" make eco-top eco-top-gds
 
 # Sign-offs, frozen and ECO side by side, and the strict antenna deck
 # Within each pair the engine goes first, because the top's sign-off reads
@@ -92,19 +103,23 @@ step top_eco_layout make eco-top eco-top-gds
 # half an hour a top, and its bad input for about an hour, so they run beside
 # the sign-offs.
 (
-  run_step engine_signoff signoff run signoff/t1_engine.toml -j "$cores" "${bars[@]}"
-  run_step top_signoff signoff run signoff/hinterland_t1.toml -j "$cores" "${bars[@]}"
+  run_step engine_signoff build/signoff/t1_engine signoff run signoff/t1_engine.toml -j "$cores" "${bars[@]}" \
+    --out build/signoff/t1_engine
+  run_step top_signoff build/signoff/hinterland_t1 signoff run signoff/hinterland_t1.toml -j "$cores" "${bars[@]}" \
+    --out build/signoff/hinterland_t1
 ) &
 (
-  run_step engine_eco_signoff signoff run signoff/t1_engine_eco.toml -j "$cores" "${bars[@]}"
-  run_step top_eco_signoff signoff run signoff/hinterland_t1_eco.toml -j "$cores" "${bars[@]}"
+  run_step engine_eco_signoff build/signoff/t1_engine_eco signoff run signoff/t1_engine_eco.toml -j "$cores" "${bars[@]}" \
+    --out build/signoff/t1_engine_eco
+  run_step top_eco_signoff build/signoff/hinterland_t1_eco signoff run signoff/hinterland_t1_eco.toml -j "$cores" "${bars[@]}" \
+    --out build/signoff/hinterland_t1_eco
 ) &
 (
-  run_step antenna_strict make check-antenna-strict
-  run_step eco_antenna_strict make check-antenna-strict ANTENNA_GDS=build/flow/hinterland_t1_eco/final.gds \
+  run_step antenna_strict build/antenna_strict/top make check-antenna-strict
+  run_step eco_antenna_strict build/antenna_strict_eco/top make check-antenna-strict ANTENNA_GDS=build/flow/hinterland_t1_eco/final.gds \
     ANTENNA_STRICT=build/antenna_strict_eco
 ) &
-run_step antenna_strict_fault make check-antenna-strict-fault &
+run_step antenna_strict_fault build/antenna_strict/fault make check-antenna-strict-fault &
 wait
 count engine_signoff top_signoff engine_eco_signoff top_eco_signoff antenna_strict eco_antenna_strict antenna_strict_fault
 
@@ -114,14 +129,14 @@ TOP_SIGNOFF=build/signoff/hinterland_t1
 FLAT_TOP="FLAT_TOP_NETLIST=build/flow/hinterland_t1/final.v \
   FLAT_TOP_SPEF_slow=$TOP_SIGNOFF/parasitics/slow_1p08V_125C.spef \
   FLAT_TOP_SPEF_fast=$TOP_SIGNOFF/parasitics/fast_1p32V_m40C.spef"
-step power_sources make check-power-sources
-step flat_timing make flat-timing $FLAT_TOP
-step scan_shift make -C tests/scan engine top
-step reset_four_state make -C tests/xreset rtl netlist
-step ir_sum make check-ir-sum
-step current make check-current
-step top_floorplan make check-top-floorplan
-step correlation make flow-correlation
+step power_sources "" make check-power-sources
+step flat_timing build/flat make flat-timing $FLAT_TOP
+step scan_shift build/sim/scan make -C tests/scan engine top
+step reset_four_state build/sim/xreset make -C tests/xreset rtl netlist
+step ir_sum "" make check-ir-sum
+step current build/checks/current make check-current
+step top_floorplan build/checks/top_floorplan make check-top-floorplan
+step correlation "build/flow/t1_engine/reports/correlation build/flow/hinterland_t1/reports/correlation" make flow-correlation
 
 # Own checks of the ECO levels
 # The same checks read the ECO's layouts, netlists and sign-off reports.
@@ -136,25 +151,26 @@ ECO_FLAT="FLAT=build/flat_eco FLAT_ENGINE_NETLIST=$ECO_ENGINE/final.v FLAT_ENGIN
   FLAT_TOP_SPEF_slow=$ECO_TOP_SIGNOFF/parasitics/slow_1p08V_125C.spef \
   FLAT_TOP_SPEF_fast=$ECO_TOP_SIGNOFF/parasitics/fast_1p32V_m40C.spef"
 ECO_NETLISTS="ENGINE_NETLIST=$PWD/$ECO_ENGINE/final.v TOP_NETLIST=$PWD/$ECO_TOP/final.v"
-step eco_changes_engine make check-eco ECO_LEVEL=t1_engine
-step eco_changes_top make check-eco ECO_LEVEL=hinterland_t1
-step eco_power_sources make check-power-sources POWER_SOURCES_CONFIG=signoff/hinterland_t1_eco.toml
-step eco_flat_timing make flat-timing $ECO_FLAT
-step eco_scan_shift make -C tests/scan engine top $ECO_NETLISTS SIM_BUILD=$PWD/build/sim/scan_eco
-step eco_reset_four_state make -C tests/xreset netlist $ECO_NETLISTS SIM_BUILD=$PWD/build/sim/xreset_eco
-step eco_ir_sum make check-ir-sum $ECO_LEVELS
-step eco_current make check-current $ECO_LEVELS
-step eco_top_floorplan make check-top-floorplan TOP_FLOORPLAN_DB=$ECO_TOP/final.odb CHECKS=build/checks_eco
-step kit_check make kit-check
+step eco_changes_engine build/eco_checks/t1_engine make check-eco ECO_LEVEL=t1_engine
+step eco_changes_top build/eco_checks/hinterland_t1 make check-eco ECO_LEVEL=hinterland_t1
+step eco_power_sources "" make check-power-sources POWER_SOURCES_CONFIG=signoff/hinterland_t1_eco.toml
+step eco_flat_timing build/flat_eco make flat-timing $ECO_FLAT
+step eco_scan_shift build/sim/scan_eco make -C tests/scan engine top $ECO_NETLISTS SIM_BUILD=$PWD/build/sim/scan_eco
+step eco_reset_four_state build/sim/xreset_eco make -C tests/xreset netlist $ECO_NETLISTS SIM_BUILD=$PWD/build/sim/xreset_eco
+step eco_ir_sum "" make check-ir-sum $ECO_LEVELS
+step eco_current build/checks_eco/current make check-current $ECO_LEVELS
+step eco_top_floorplan build/checks_eco/top_floorplan make check-top-floorplan TOP_FLOORPLAN_DB=$ECO_TOP/final.odb CHECKS=build/checks_eco
+step kit_check build/kit/scratch/check make kit-check
 
 # Hand-off views of the ECO levels
-step handoff make handoff
+step handoff build/handoff make handoff
 
 # Bad inputs that the own checks must catch
-step faults make flat-timing-fault $FLAT_TOP check-power-sources-fault check-ir-sum-fault check-current-fault check-top-floorplan-fault
-step scan_faults make -C tests/scan fault
-step reset_faults make -C tests/xreset fault
-step eco_faults make check-eco-fault kit-check-fault kit-derive-fault handoff-check-fault
+step faults "build/flat/fault build/checks/power_sources build/checks/ir_sum_fault build/checks/current
+  build/checks/current_fault build/checks/top_floorplan_fault" make flat-timing-fault $FLAT_TOP check-power-sources-fault check-ir-sum-fault check-current-fault check-top-floorplan-fault
+step scan_faults "build/sim/scan/fault_broken build/sim/scan/fault_scan_enable build/sim/scan/fault_shift_rate" make -C tests/scan fault
+step reset_faults "build/sim/xreset/fault_register build/sim/xreset/fault_unconnected" make -C tests/xreset fault
+step eco_faults "build/eco_checks/fault build/kit/scratch/fault build/kit/scratch/derive_fault build/checks/handoff_fault" make check-eco-fault kit-check-fault kit-derive-fault handoff-check-fault
 
 if [ ${#failures[@]} -gt 0 ]; then
   echo "signoff: failed: ${failures[*]}"
