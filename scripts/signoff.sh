@@ -5,7 +5,43 @@ cd "$(dirname "$0")/.."
 
 out=build/signoff_steps
 mkdir -p "$out"
+
+# Wait for an earlier run in this checkout
+# Every process of a run holds the lock, so a run whose steps outlived it
+# still holds it, and this one starts once they have ended.
+exec 9> "$out/run.lock"
+if ! flock -n 9; then
+  echo "signoff: an earlier run still has processes in this checkout, waiting for them to end"
+  flock 9
+fi
 rm -f "$out"/*.status
+
+# Stop every step with the run
+# Steps in the background ignore an interrupt, and sign-off's tools run in
+# process groups of their own, so each process under this one is ended by
+# name. Sign-off ends its tools when it is terminated.
+descendants() {
+  local child
+  for child in $(pgrep -P "$1"); do
+    echo "$child"
+    descendants "$child"
+  done
+}
+stop_run() {
+  trap '' INT TERM HUP
+  echo "signoff: stopped, ending every step"
+  local pids pass
+  for pass in 1 2 3; do
+    pids=$(descendants $$)
+    [ -n "$pids" ] || break
+    kill -TERM $pids 2>/dev/null
+    sleep 2
+  done
+  wait
+  echo "signoff: stopped"
+  exit 130
+}
+trap stop_run INT TERM HUP
 passed=0
 failed=0
 failures=()
@@ -39,7 +75,9 @@ run_step() {
     rm -rf "$folder"
   done
   echo "signoff: $name: $*"
-  if "$@" > "$log" 2>&1; then
+  # Wait for the step in the background, so that a stop is handled at once
+  "$@" > "$log" 2>&1 &
+  if wait $!; then
     echo pass > "$out/$name.status"
     echo "signoff: $name: pass ($((SECONDS - start)) s)"
   else
