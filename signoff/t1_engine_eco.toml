@@ -80,13 +80,7 @@ name = ["*"]
 driver = "sg13g2_buf_4"
 load_ff = 10.0
 
-# In test mode the reset synchronizer is bypassed, so scan controls the reset from the pin.
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n"]
-modes = ["shift"]
-reason = "test mode bypasses the reset synchronizer"
-
+# The shift mode holds core_rst_n at 1, so no reset crosses there.
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
