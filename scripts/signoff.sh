@@ -30,13 +30,24 @@ descendants() {
 stop_run() {
   trap '' INT TERM HUP
   echo "signoff: stopped, ending every step"
-  local pids pass
+  local found seen=() alive pass pid
   for pass in 1 2 3; do
-    pids=$(descendants $$)
-    [ -n "$pids" ] || break
-    kill -TERM $pids 2>/dev/null
+    found=$(descendants $$)
+    [ -n "$found" ] || break
+    seen+=($found)
+    kill -TERM $found 2>/dev/null
     sleep 2
   done
+  # Wait for every process seen, also one whose parent has ended, and kill
+  # what is left after half a minute
+  for pass in $(seq 30); do
+    alive=$(for pid in "${seen[@]}"; do kill -0 "$pid" 2>/dev/null && echo "$pid"; done)
+    [ -n "$alive" ] || break
+    sleep 1
+  done
+  if [ -n "$alive" ]; then
+    kill -KILL $alive 2>/dev/null
+  fi
   wait
   echo "signoff: stopped"
   exit 130
