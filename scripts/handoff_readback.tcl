@@ -50,7 +50,7 @@ proc sourced_file {args} {
 }
 
 # Run a step and fail on any warning or error that it reports
-proc clean_step {what script} {
+proc clean_step {what script {allowed {}}} {
   sta::redirect_string_begin
   set failed [catch {uplevel 1 $script} message]
   set text [sta::redirect_string_end]
@@ -58,8 +58,10 @@ proc clean_step {what script} {
   if {$failed} {
     error "handoff check: $what: $message"
   }
-  if {[regexp -line {^(Warning|Error).*$} $text line]} {
-    error "handoff check: $what: $line"
+  foreach line [regexp -all -inline -line {^(?:Warning|Error).*$} $text] {
+    if {$allowed eq "" || ![regexp $allowed $line]} {
+      error "handoff check: $what: $line"
+    }
   }
 }
 
@@ -121,7 +123,33 @@ if {[llength $unmatched]} {
 puts "handoff check: netlist linked, its [llength $port_names] ports match the model's pins"
 
 # Read the mode's constraints back and time them
-clean_step "reading $constraints" { read_sdc $constraints }
+# The top bounds the raw core reset to each engine's pin, which the engine's
+# model leaves without a check, so the timer warns that the pin is no
+# endpoint and still applies the bound there. That warning is accepted only
+# for those pins, and the bound must then be found on each.
+set engine_reset_warning {^Warning 1551: .* 'u_engine[0-3]/core_rst_n' is not a valid endpoint\.$}
+if {$design eq "hinterland_t1"} {
+  clean_step "reading $constraints" { read_sdc $constraints } $engine_reset_warning
+}
+# The shift mode holds core_rst_n at 1, so the bound has a path in the
+# functional mode alone.
+if {$design eq "hinterland_t1" && $mode eq "func"} {
+  foreach engine {u_engine0 u_engine1 u_engine2 u_engine3} {
+    sta::redirect_string_begin
+    report_checks -path_delay max -from [get_ports core_rst_n] -to [get_pins $engine/core_rst_n] -format end -digits 3
+    set text [sta::redirect_string_end]
+    if {![regexp -line "^$engine/core_rst_n \\(\\S+\\)\\s+(\\S+)\\s+(\\S+)\\s+(\\S+)" $text -> required arrival slack]
+        || abs($required - 6.6) > 0.001} {
+      puts -nonewline $text
+      error "handoff check: no 6.6 ns bound from core_rst_n to $engine/core_rst_n"
+    }
+    puts [format "handoff check: core_rst_n bound to %s/core_rst_n at %.3f ns, arrival %.3f ns, slack %.3f ns" \
+      $engine $required $arrival $slack]
+  }
+}
+if {$design ne "hinterland_t1"} {
+  clean_step "reading $constraints" { read_sdc $constraints }
+}
 puts [format "handoff check: %s read back, setup %.3f ns, hold %.3f ns" [file tail $constraints] \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
