@@ -125,13 +125,8 @@ sdc = ["constraints/hinterland_t1/shift.sdc", "constraints/hinterland_t1/scan.sd
 # In test mode the reset synchronizers are bypassed, so scan controls the resets from the pins.
 # The shift mode holds core_rst_n and hresetn at 1, so no reset crosses there.
 # Each engine takes core_rst_n at its pin and releases it through its own
-# synchronizer, which the engine's sign-off judges as a reset crossing.
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n"]
-to = ["u_engine0.core_rst_n", "u_engine1.core_rst_n", "u_engine2.core_rst_n", "u_engine3.core_rst_n"]
-modes = ["func"]
-reason = "each engine releases core_rst_n through its own synchronizer, judged by the engine's sign-off"
+# synchronizer, which the engine's sign-off judges as a reset crossing. The
+# engine's timing model holds no check at that pin, so no crossing ends there.
 
 [[crossing]]
 scheme = "reset"
