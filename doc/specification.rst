@@ -927,13 +927,13 @@ removed or split into cells of new names counts as removed, and its new cells co
 added. A banned master changed to another banned master counts as resized.
 
 A level passes when the changed instances are fewer than 5% of the base. In the frozen
-layouts of run 16, from which the ECO starts, the base and the first count that fails are:
+layouts of run 18, from which the ECO starts, the base and the first count that fails are:
 
 ============== ===================== ========== ========== ============
 level          standard cells (base) fill cells fails from banned cells
 ============== ===================== ========== ========== ============
-t1_engine      48,182                73,582     2,410      195
-hinterland_t1  14,082                56,127     705        188
+t1_engine      46,708                73,777     2,336      146
+hinterland_t1  14,272                55,110     714        329
 ============== ===================== ========== ========== ============
 
 Fault cases

@@ -19,18 +19,24 @@ TopMetal1 estimate, pF/um                  none          0.000121935
 sg13g2_mux4_1 in the slow Liberty          present       removed
 ========================================== ============= =============
 
-Extracted with the derived rules, every net of the run 16 engine read 1.10000
-times the capacitance of the kit's rules (median, 1st to 99th percentile
-1.09999 to 1.10001) and the same resistance (``make kit-check``).
+Extracted with the derived rules, every one of the 47,027 nets of the run 18
+engine read 1.10000 times the capacitance of the kit's rules (median, 1st to
+99th percentile 1.09999 to 1.10001) and the same resistance (``make
+kit-check`` in run 20; run 16's engine read the same ratios).
 
 The ECO (``eco/eco.tcl``, run by ``make eco``) reads each frozen routed
-database of run 16, replaces every banned instance in place by the allowed
-cell that keeps its timing, times the layout on the derived extraction scaled
-to each corner as sign-off scales it, repairs slew, capacitance, setup and
-hold with every unchanged cell locked, and routes again only the nets whose
-pins changed or moved, then fills and streams the GDS. The engine ECO came
-first, then its hand-off views under the new capacitance, then the top ECO
-against them, with all four engines taking the ECO engine's GDS.
+database, replaces every banned instance in place by the allowed cell that
+keeps its timing, times the layout on the derived extraction scaled to each
+corner as sign-off scales it, repairs slew, capacitance, setup and hold with
+every unchanged cell locked, and routes again only the nets whose pins
+changed or moved, then fills and streams the GDS. The engine ECO comes first,
+then its hand-off views under the new capacitance, then the top ECO against
+them, with all four engines taking the ECO engine's GDS.
+
+Run 18 laid both frozen levels out again with the core reset's budget split
+between them (run record *Run 18: the core reset budget across levels*) and
+took the ECO again on those databases with the same script. The tables below
+are run 18's. Run 17's ECO, on the run 16 layouts, is summarized at the end.
 
 Replacements and changes
 ========================
@@ -38,21 +44,20 @@ Replacements and changes
 ================================= =================== ===================
 figure                            engine              top
 ================================= =================== ===================
-banned instances, frozen          195                 188
-sg13g2_buf_16 to sg13g2_buf_8     116                 50
-sg13g2_inv_16 to sg13g2_inv_8     39                  16
-sg13g2_dlygate4sd1_1 replaced     40 (dlygate4sd2_1)  120 (dlygate4sd2_1),
+banned instances, frozen          146                 329
+sg13g2_buf_16 to sg13g2_buf_8     88                  100
+sg13g2_inv_16 to sg13g2_inv_8     28                  2
+sg13g2_dlygate4sd1_1 replaced     30 (dlygate4sd2_1)  225 (dlygate4sd2_1),
                                                       2 (buf_1)
 sg13g2_mux4_1                     0                   0
 banned instances after the ECO    0                   0
-instances added                   53                  244
-instances resized                 13                  35
+instances added                   110                 34
+instances resized                 68                  6
 instances moved or removed        0                   0
-changed, of standard cells        66 of 48,182        279 of 14,082
-                                  (0.14%)             (1.98%)
-nets that lost their wires        406                 430
+changed, of standard cells        178 of 46,708       40 of 14,272
+                                  (0.38%)             (0.28%)
+nets that lost their wires        436                 605
 routing and antenna violations    0 and 0             0 and 0
-ECO stage run time                107 s               22 s
 ================================= =================== ===================
 
 The changed share counts every standard-cell instance added, removed,
@@ -64,90 +69,88 @@ engines' placements, the outlines and every pin are unchanged.
 Timing before and after
 =======================
 
-"Before" is the frozen layout of run 16 timed on the new capacitance: sign-off's
-slack and electrical checks with the ECO configuration on the frozen database,
-and flat timing on the extraction of those runs. "Frozen" is the same layout on
-the kit's capacitance, from run 16's whole sign-off, and "ECO" the ECO layout.
-Before and ECO come from run 17 (``make signoff`` on a fresh clone, with the
-release bars), which rebuilt all four layouts with the same DEF as run 16,
-byte for byte. Setup and hold slack in ns, with TNS where it is not 0:
+"Before" is the frozen layout timed on the new capacitance: sign-off's slack
+and electrical checks with the ECO configuration on the frozen database, and
+flat timing on the extraction of those runs. "Frozen" is the same layout on
+the kit's capacitance and "ECO" the ECO layout. All three come from run 18's
+layouts. Setup and hold slack in ns, with TNS where it is not 0:
 
 =============== ============ ================ ================ ================
 level           mode, corner frozen           before           ECO
 =============== ============ ================ ================ ================
-engine          func, slow   +0.119 / +0.102  -0.021 / +0.130  +0.058 / +0.250
-engine          func, fast   +3.131 / +0.059  +3.126 / +0.069  +3.125 / +0.112
-engine          shift, slow  +1.765 / +0.102  +1.644 / +0.130  +1.654 / +0.250
-engine          shift, fast  +5.089 / +0.059  +5.048 / +0.069  +5.059 / +0.112
-top             func, slow   +0.125 / +0.232  -0.162 / +0.244  +0.184 / +0.274
-top             func, fast   +2.709 / +0.029  +2.655 / +0.036  +2.657 / +0.078
-top             shift, slow  +5.496 / +0.232  +5.418 / +0.244  +5.418 / +0.274
-top             shift, fast  +6.699 / +0.029  +6.673 / +0.036  +6.673 / +0.108
-flat            func, slow   -0.026 / +0.107  -0.465 / +0.135  -0.397 / +0.255
-flat            func, fast   +4.493 / +0.060  +4.396 / +0.071  +4.397 / +0.078
-flat            shift, slow  +5.496 / +0.107  +5.418 / +0.135  +5.419 / +0.255
-flat            shift, fast  +6.699 / +0.060  +6.673 / +0.071  +6.673 / +0.108
+engine          func, slow   +0.107 / +0.083  -0.135 / +0.126  +0.156 / +0.132
+engine          func, fast   +0.617 / +0.035  +0.614 / +0.051  +0.614 / +0.085
+engine          shift, slow  +27.92 / +0.083  +27.82 / +0.126  +27.85 / +0.132
+engine          shift, fast  +29.10 / +0.035  +29.06 / +0.051  +29.08 / +0.085
+top             func, slow   +0.204 / +0.249  -0.050 / +0.250  +0.243 / +0.250
+top             func, fast   +2.667 / +0.070  +2.634 / +0.070  +2.638 / +0.070
+top             shift, slow  +6.417 / +0.249  +6.402 / +0.250  +6.402 / +0.250
+top             shift, fast  +7.014 / +0.070  +7.010 / +0.070  +7.010 / +0.070
+flat            func, slow   +0.106 / +0.089  -0.135 / +0.132  +0.162 / +0.139
+flat            func, fast   +4.450 / +0.037  +4.382 / +0.053  +4.448 / +0.070
+flat            shift, slow  +6.417 / +0.089  +6.402 / +0.132  +6.402 / +0.139
+flat            shift, fast  +7.014 / +0.037  +7.010 / +0.053  +7.010 / +0.070
 =============== ============ ================ ================ ================
 
-TNS is 0 but for these: engine before, func slow -0.021 ns (one endpoint); top
-before, func slow -0.390 ns (four endpoints); flat func slow -0.051 ns
-(frozen), -1.601 ns (before) and -0.946 ns (ECO). The flat figures of the
-frozen column come from run 17 too, on the run 16 layouts.
+TNS is 0 but for these: engine before, func slow -0.800 ns (15 endpoints); top
+before, func slow -0.050 ns (one endpoint); flat before, func slow -3.290 ns.
+The engine's functional setup at the fast corner is the raw ``core_rst_n``
+into the bypass multiplexer, which the 7.4 ns bound times from the top's
+6.6 ns share. The engine's shift mode holds ``core_rst_n`` at 1 since run 18,
+so its worst shift path is a scan output against the tester's quarter of the
+40 ns period.
 
-On the new capacitance the frozen engine missed setup by 0.021 ns on bank 0's
-SRAM read bus and the frozen top by 0.162 ns on the dispatch paths toward the
-engines. The ECO closes both at sign-off, with +0.058 ns and +0.184 ns.
-
-Flat timing still fails after the ECO, by 0.397 ns, on one path: the raw
-``core_rst_n`` from the top's port to the reset synchronizer of ``u_engine3``,
-against the 7.4 ns bound on that asynchronous input. It failed by 0.026 ns in
-the frozen levels already, and by 0.465 ns before the ECO. The top's sign-off
-times the path to the engine's pin through the engine's timing model, where it
-passes with +0.194 ns, and the engine's input buffer, wire and recovery time
-take about 0.59 ns more, which no level budgets. The ECO repairs what the
-top's sign-off shows, so it did not mend it. The fix is a budget at the top for
-``core_rst_n`` to the engines' pins of 7.4 ns less the engine's own share, in
-the frozen flow and in the ECO's repair; it was not made in this run. The
-miss stands in ``signoff/pending``.
+On the new capacitance the frozen engine missed setup by 0.135 ns on the MQ
+lane's ``plan_r[0]`` and the frozen top by 0.050 ns on
+``u_dispatch.engine_ready[0]``. The ECO closes both at sign-off, with
++0.156 ns and +0.243 ns, and flat timing passes on both pairs. The raw
+``core_rst_n`` reaches ``u_engine3``'s synchronizer with +2.225 ns (frozen)
+and +2.002 ns (ECO) of slack in flat timing, where run 17 had -0.026 ns and
+-0.397 ns.
 
 Worst endpoints
 ---------------
 
 ========= ============ ================================================ ========== ==========
-level     check        endpoint, startpoint                             before     ECO
+level     check        endpoint                                         before     ECO
 ========= ============ ================================================ ========== ==========
-engine    setup, slow  ``g_bank[0]`` SRAM ``A_DOUT[48]`` to ``rdata``   -0.021 ns
-engine    setup, slow  ``g_bank[0]`` SRAM ``A_DOUT[24]`` to ``rdata``              +0.058 ns
-engine    hold, fast   ``sram_wmask[97]`` to bank 1 SRAM ``A_BM[33]``   +0.069 ns
-engine    hold, fast   ``sram_wmask[115]`` to bank 1 SRAM ``A_BM[51]``             +0.112 ns
-top       setup, slow  ``claimed[0]`` to ``u_dispatch.engine_ready[1]`` -0.162 ns
-top       setup, slow  merge ``count[0]`` to ``head_beat[55]``, eng. 2             +0.184 ns
-top       hold, fast   port ``cs_data[41]`` to its pin register         +0.036 ns
-top       hold, fast   ``hresetn`` removal at ``u_cfg_cdc``                        +0.078 ns
-flat      setup, slow  ``core_rst_n`` to ``u_engine3``'s synchronizer   -0.465 ns  -0.397 ns
+engine    setup, slow  ``u_mq_lane.plan_r[0]``                          -0.135 ns
+engine    setup, slow  bank 2 SRAM ``rdata[29]``                                   +0.156 ns
+engine    hold, fast   bank 1 SRAM ``A_DIN[6]``                         +0.051 ns
+engine    hold, fast   bank 1 SRAM ``A_DIN[1]``                                    +0.085 ns
+top       setup, slow  ``u_dispatch.engine_ready[0]``                   -0.050 ns
+top       setup, slow  ``u_dispatch.engine_ready[1]``                              +0.243 ns
+top       hold, fast   ``u_ahb_regs.control_engine_enable[0]``          +0.070 ns  +0.070 ns
+flat      setup, slow  ``u_engine1``'s ``plan_r[0]``                    -0.135 ns
+flat      setup, slow  ``u_engine2``'s bank 2 SRAM ``rdata[29]``                   +0.162 ns
 ========= ============ ================================================ ========== ==========
 
-Each pair of rows holds the worst endpoint before the ECO and the worst after
-it, from sign-off's slack check of each run.
+Each row holds the worst endpoint before the ECO or after it, from
+sign-off's slack check of each run.
 
 Other figures
 =============
 
+Run 18's layouts, read by the sign-offs of run 20 (*make signoff, run 20*):
+
 ================================= =================== =================== ===================
-figure                            frozen, run 16      ECO, run 17         change
+figure                            frozen              ECO                 change
 ================================= =================== =================== ===================
-engine wire length                3,937,377 um        3,880,578 um        -1.4%
-top wire length                   2,194,149 um        2,197,293 um        +0.1%
-engine cell area                  998,312 um2         995,469 um2         -0.3%
-top cell area                     302,869 um2         303,440 um2         +0.2%
-static IR drop, engine (VDD)      0.067%              0.073%
-static IR drop, top (VDD)         0.425%              0.429%
-IR drop added, VDD and VSS        0.492% and 0.483%   0.501% and 0.493%
-power, top with engines           132.4 mW            133.9 mW            +1.1%
+engine wire length                3,658,452 um        3,633,907 um        -0.7%
+top wire length                   1,970,249 um        1,971,057 um        +0.04%
+engine cell area                  980,830 um2         979,268 um2         -0.2%
+top cell area                     312,180 um2         310,195 um2         -0.6%
+static IR drop, engine (VDD)      0.070%              0.074%
+static IR drop, top (VDD)         0.416%              0.424%
+IR drop added, VDD and VSS        0.486% and 0.472%   0.498% and 0.482%
+power, top with engines           130.1 mW            131.7 mW            +1.2%
 ================================= =================== =================== ===================
 
-The engine's wire length fell because the ECO routed 406 nets afresh, among
-them nets whose routed repair in the frozen flow had left detours.
+The engine's wire length fell with 436 nets routed afresh. Its cause was not
+examined on these layouts; in run 17 it was nets whose routed repair in the
+frozen flow had left detours. The cell area fell at both levels although
+cells were added, because sg13g2_buf_16 and sg13g2_inv_16 became cells of
+size 8.
 
 What failed or went unchecked
 =============================
@@ -169,6 +172,17 @@ What failed or went unchecked
   The project's own ECO check finds banned cells instead.
 - The cells that the top ECO adds beside the engines' inputs get no antenna
   diode of their own, as the frozen flow's cells do. The strict antenna deck
-  on the ECO top (run 17) judges them.
+  on the ECO top (runs 17 and 20) judges them.
 - Detailed routing stopped with DRT-1231 in no run, so the recovery that the
   closing notes describe is not scripted.
+
+Run 17's ECO
+============
+
+Run 17 took the ECO on run 16's frozen layouts with the same script. It
+replaced 195 and 188 banned instances, added 53 and 244 instances and resized
+13 and 35 (0.14% and 1.98% of the standard cells changed), and passed the
+release bars at both levels: engine +0.058 ns setup and +0.112 ns hold, top
++0.184 ns and +0.078 ns. Flat timing failed by 0.397 ns on the raw
+``core_rst_n`` into ``u_engine3``'s synchronizer, which no level budgeted.
+Run 18 closed it by splitting the bound between the levels.

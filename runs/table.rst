@@ -42,6 +42,11 @@ run  stage reached                WNS            TNS         hold        overflo
 16   ECO, slack, corners scaled   +0.058 ns      0           +0.112 ns                                                              eco
 17   make signoff, release, PASS  +0.119 ns      0           +0.059 ns                           0                                  make_signoff_17
 17   ECO, release, PASS           +0.058 ns      0           +0.112 ns                           0                                  make_signoff_17
+18   final, reset budget split    +0.061 ns      0           +0.034 ns   2,281 tracks            0        64.9% (sign-off)          reset_budget
+18   sign-off slack, electrical   +0.107 ns      0           +0.035 ns                                                              reset_budget
+18   ECO, slack, electrical       +0.156 ns      0           +0.085 ns                                    64.8% (sign-off)          reset_budget
+20   make signoff, release, PASS  +0.107 ns      0           +0.035 ns                           0                                  make_signoff_20
+20   ECO, release, PASS           +0.156 ns      0           +0.085 ns                           0                                  make_signoff_20
 ==== ============================ ============== =========== =========== ======================= ======== ========================= ================================
 
 Top
@@ -114,6 +119,11 @@ run 16, fixed extraction         final, GDS, hand-off views  +0.040 ns    0     
 run 16                           whole sign-off, PASS        +0.125 ns    0            +0.029 ns                  0            closure_relayout
 make signoff, run 17             release, PASS               +0.125 ns    0            +0.029 ns                  0            make_signoff_17
 ECO, run 17                      release, PASS               +0.184 ns    0            +0.078 ns                  0            eco
+reset budget split, run 18       final, GDS, hand-off views  +0.149 ns    0            +0.071 ns    766 tracks    0            reset_budget
+run 18                           sign-off slack, electrical  +0.204 ns    0            +0.070 ns                               reset_budget
+ECO, run 18                      sign-off slack, electrical  +0.243 ns    0            +0.070 ns                               reset_budget
+make signoff, run 20             release, PASS               +0.204 ns    0            +0.070 ns                  0            make_signoff_20
+ECO, run 20                      release, PASS               +0.243 ns    0            +0.070 ns                  0            make_signoff_20
 ================================ =========================== ============ ============ ============ ============= ============ ============
 
 The runs of top_route_4 and top_route_5 read the engine of RTL freeze, of 1,548.96 x
@@ -126,3 +136,7 @@ The sign-off electrical failure of the run with ``u_cfg_cdc`` in the west column
 ports (``cs_valid``, ``cf_ready``) that met logic with no buffer between. The final run
 passed 19 of 19 electrical checks, had no antenna violation, and holds 13,972 cells besides
 fillers (302,399 um2), 26.1% of the core outside the engines.
+
+Run 19, a release ``make signoff`` on a fresh clone of 8c7c5b0, was cut off before its end
+when its machine was shut down, and its logs went with the machine. Nothing of it is
+used: run 20 repeated it from the start.
