@@ -12,11 +12,11 @@ supply straps at both ends. What the block does at its ports is given in
 *hinterland-T1 interface*, and its function in *hinterland-T1 specification*.
 
 Timing, power and drop figures in this guide come from the kit-update ECO levels
-(``t1_engine_eco`` and ``hinterland_t1_eco``) that were laid out in run 16 and passed
-sign-off with the release bars in run 17 (*make signoff, run 17*), unless a row names
-another source. The run records *Run 16: both
-levels again, with the fixed extraction* and *Kit-update ECO* describe how they were
-built. The views are those that ``make handoff`` writes from the same run 16 ECO levels.
+(``t1_engine_eco`` and ``hinterland_t1_eco``) that were laid out in run 18 and passed
+sign-off with the release bars in run 20 (*make signoff, run 20*), unless a row names
+another source. The run records *Run 18: the core reset budget across levels* and
+*Kit-update ECO* describe how they were built. The views are those that ``make handoff``
+writes from the same ECO levels.
 The outline, the pins and the supply straps are those of the frozen levels.
 
 Placing the block
@@ -84,20 +84,20 @@ and 1.5% in the top. The figures below assume an ideal supply at each feed point
 drop of your grid up to the block's edges comes on top of them.
 
 ================================================= ===================== ======================
-figure (run 16, ECO levels)                       engine                top
+figure (run 20, ECO levels)                       engine                top
 ================================================= ===================== ======================
-static IR drop, worst, VDD and VSS                0.072% and 0.073%     0.429% and 0.420%
-engine and top added, VDD and VSS                 0.501% and 0.493%
-supply current, worst share of the DC limit       0.603 (Via1 to Via4)  0.621 (Via1 to Via4)
-power over the workload, typical corner           31.59 mW              133.9 mW, engines
+static IR drop, worst, VDD and VSS                0.074% and 0.069%     0.424% and 0.413%
+engine and top added, VDD and VSS                 0.498% and 0.482%
+supply current, worst share of the DC limit       0.604 (Via1 to Via4)  0.767 (Via1 to Via4)
+power over the workload, typical corner           30.96 mW              131.7 mW, engines
                                                                         included
 ================================================= ===================== ======================
 
 The drop of each level comes from sign-off's drop check. The added row comes from the
-project's IR sum check, which adds each level's worst drop wherever it lies (VDD 0.862 mV
-and 5.150 mV, 6.012 mV in all). The current shares come from the project's current check
+project's IR sum check, which adds each level's worst drop wherever it lies (VDD 0.893 mV
+and 5.089 mV, 5.982 mV in all). The current shares come from the project's current check
 against the technology LEF's limits, and the power from sign-off's power check. At 1.2 V
-the block draws about 112 mA over the workload.
+the block draws about 110 mA over the workload.
 
 Clocks
 ======
@@ -114,37 +114,37 @@ synchronizer inside the block, so you need no phase or frequency relation betwee
 
 The block's own clock trees start at the ``core_clk`` and ``hclk`` pins. The Liberty
 models give their insertion delay as the earliest and latest clock tree paths. The table
-gives the rising edge for an input slew of 0.0966 ns, read from the models of the run 16
+gives the rising edge for an input slew of 0.0966 ns, read from the models of the run 18
 ECO views. The last column is the arrival at the register that the port budgets count
 from (see "Port budgets"), as ``make handoff-check`` prints it.
 
 =========== ========= ================ ================ =====================
 corner      clock     earliest sink    latest sink      budget reference
 =========== ========= ================ ================ =====================
-slow        core_clk  3.175 ns         4.338 ns         4.224 ns
-typical     core_clk  1.947 ns         2.711 ns         2.617 ns
-fast        core_clk  1.274 ns         1.811 ns         1.721 ns
-slow        hclk      0.791 ns         0.831 ns         0.845 ns
-typical     hclk      0.501 ns         0.535 ns         0.524 ns
-fast        hclk      0.336 ns         0.363 ns         0.343 ns
+slow        core_clk  3.697 ns         5.078 ns         4.818 ns
+typical     core_clk  2.257 ns         3.219 ns         2.973 ns
+fast        core_clk  1.454 ns         2.171 ns         1.944 ns
+slow        hclk      0.624 ns         0.699 ns         0.666 ns
+typical     hclk      0.398 ns         0.457 ns         0.418 ns
+fast        hclk      0.261 ns         0.311 ns         0.276 ns
 =========== ========= ================ ================ =====================
 
 The earliest ``core_clk`` sinks are the engines' SRAM clock pins, which lead the engines'
 registers by about 0.5 ns by design. The latest are registers inside the engines. The
 block's own tree was balanced so that the top's registers and the engines' registers
-switch together at the ports between them. In flat timing of the ECO levels (run 17),
-``core_clk`` reached the engines' registers 0.091 ns before the top's on average at the
-fast corner, and 0.231 ns before at the slow corner.
+switch together at the ports between them. In flat timing of the ECO levels (run 18),
+``core_clk`` reached the engines' registers 0.101 ns before the top's on average at the
+fast corner, and 0.293 ns before at the slow corner.
 
 Port budgets
 ============
 
 Every budget counts from the clock edge as it reaches a register of the block near the
 mean arrival of the block's own registers. The written constraints name that register as
-the ``-reference_pin`` of each input and output delay. In the views of the run 16 ECO
-levels the ``core_clk`` budgets count from ``u_dispatch.g_engine[1].repeat_data[35]``,
-which is reached 4.224 ns after the ``core_clk`` pin at the slow corner, and the ``hclk``
-budgets from ``u_cfg_cdc.skipped_count[2]``, reached 0.845 ns after the ``hclk`` pin. The
+the ``-reference_pin`` of each input and output delay. In the views of the run 18 ECO
+levels the ``core_clk`` budgets count from ``u_merge.g_engine[3].u_buffer.g_entry[0].entry[71]``,
+which is reached 4.818 ns after the ``core_clk`` pin at the slow corner, and the ``hclk``
+budgets from ``u_cfg_cdc.record_count[1]``, reached 0.666 ns after the ``hclk`` pin. The
 clock table gives the other corners. An input delay is the time that your side may take
 after that edge to bring the value to the pin, and an output delay is the time that your
 side needs after the pin. The minimum of 0 ns on every port
@@ -171,7 +171,12 @@ test controls   ``scan_en``, ``test_mode``                 both      25% of the
 The scan outputs are read only while shifting at 25 MHz, so in the functional mode they
 are timed over the 40 ns shift period. ``core_rst_n`` is asynchronous. Its arrival counts
 from the ``core_clk`` edge at the pin, and the block holds its wire to the reset
-synchronizers within 7.4 ns.
+synchronizers within 7.4 ns. Inside the block, each engine keeps 0.8 ns of that bound
+for its input buffer, wire and recovery time, and the top reaches the engines' pins
+within 6.6 ns. If you time the engine's views by themselves, its constraints give
+``core_rst_n`` an input delay of 6.6 ns, the top's share. The engine's timing model holds
+no check at ``core_rst_n``, so bound your wire to its pin with a ``set_max_delay`` of
+6.6 ns that ignores clock latency.
 
 Sign-off timed the ports with these drivers and loads, which the written constraints
 repeat. The Liberty models hold none of them, so your timer applies the real ones.
@@ -229,7 +234,7 @@ To shift, run both clocks at 25 MHz with ``scan_en`` and ``test_mode`` at 1, and
 bypassed, so the tester drives the resets at the pins. Read each ``scan_out`` only while
 ``scan_en`` is 1, and one shift period apart. Every clock gate takes ``scan_en`` on its
 test enable. The scan shift simulation shifted every chain of the routed netlists of the
-run 16 ECO levels at 40 ns without an error.
+run 18 ECO levels at 40 ns without an error (*make signoff, run 20*).
 
 Views
 =====
@@ -300,18 +305,19 @@ hold:
   pins match the netlist's ports;
 * at each corner the netlist links, the SPEF reads without a warning and leaves no driver
   without parasitics, and each mode's constraints hold SDC commands alone and read back
-  without a warning.
+  without a warning, but for the top's bound on the engines' ``core_rst_n`` pins (see
+  "Timing of run 20").
 
 ``make handoff-check-fault`` plants a line that sources a file at the head of the
 engine's functional constraints, and passes only when the read-back stops on it. A
 hand-off of the ECO engine with the top of run 15 was seen to fail the GDS comparison, as
 it must, since that top merges the engine of run 15.
 
-Timing of run 17
+Timing of run 20
 ================
 
-Sign-off timed the ECO top of run 17 with the ECO engine's timing models and its own
-extraction, with the release bars (*make signoff, run 17*). The read-back columns are
+Sign-off timed the ECO top of run 20 with the ECO engine's timing models and its own
+extraction, with the release bars (*make signoff, run 20*). The read-back columns are
 the slack that ``make handoff-check`` printed when it read the top's views back with each
 corner's SPEF.
 
@@ -319,27 +325,31 @@ corner's SPEF.
 mode     corner    sign-off     sign-off     read-back    read-back
                    setup        hold         setup        hold
 ======== ========= ============ ============ ============ ============
-func     slow      +0.184 ns    +0.274 ns    +0.139 ns    +0.280 ns
-func     typical   +1.850 ns    +0.148 ns    +1.838 ns    +0.148 ns
-func     fast      +2.657 ns    +0.078 ns    +2.645 ns    +0.078 ns
-shift    slow      +5.418 ns    +0.274 ns    +5.412 ns    +0.280 ns
-shift    typical   +6.218 ns    +0.172 ns    +6.214 ns    +0.176 ns
-shift    fast      +6.673 ns    +0.108 ns    +6.671 ns    +0.109 ns
+func     slow      +0.243 ns    +0.250 ns    +0.173 ns    +0.255 ns
+func     typical   +1.803 ns    +0.138 ns    +1.785 ns    +0.141 ns
+func     fast      +2.638 ns    +0.070 ns    +2.619 ns    +0.073 ns
+shift    slow      +6.402 ns    +0.250 ns    +6.401 ns    +0.255 ns
+shift    typical   +6.796 ns    +0.138 ns    +6.795 ns    +0.141 ns
+shift    fast      +7.010 ns    +0.070 ns    +7.010 ns    +0.073 ns
 ======== ========= ============ ============ ============ ============
 
 The read-back reads the views' own extraction, which is the layout tool's and reads the
 top's worst setup paths a little more pessimistically than sign-off's (see "Known
-limits"). The engine passed its own sign-off in run 17 with +0.058 ns of setup slack at
-the slow corner and +0.112 ns of hold slack at the fast corner.
+limits"). The engine passed its own sign-off in run 20 with +0.156 ns of setup slack at
+the slow corner and +0.085 ns of hold slack at the fast corner.
+
+The top's functional constraints bound the raw ``core_rst_n`` to each engine's pin at
+6.6 ns. The engines' models hold no check at that pin, so your timer warns that the pin
+is not a valid endpoint (OpenSTA's warning 1551), and still applies the bound there, as
+the read-back shows for each engine. At the slow corner ``u_engine3``'s pin is reached
+at 4.896 ns, with 1.704 ns to spare.
 
 Flat timing of the same layouts, with the four engines' routed netlists and sign-off's
-extraction of both levels, gave -0.397 ns of setup slack at the slow corner in the functional mode (TNS -0.946 ns), and
-+0.078 ns of hold slack at the fast corner. The shift mode gave +5.419 ns and +0.108 ns.
-The miss is the raw ``core_rst_n`` on its way to the reset synchronizer of ``u_engine3``,
-which must arrive within its 7.4 ns bound. The top's sign-off times that path to the
-engine's pin, through the engine's timing model, with +0.194 ns to spare, and the engine's
-own input buffer and recovery time take about 0.59 ns more. It stands in the project's
-list of open items, and the known limits below say what it means for you.
+extraction of both levels, gave +0.162 ns of setup slack at the slow corner and
++0.070 ns of hold slack at the fast corner in the functional mode, and +6.402 ns and
++0.070 ns in the shift mode. The raw ``core_rst_n`` reaches the reset synchronizer of
+``u_engine3`` 5.160 ns after the ``core_clk`` edge at the pin, 2.002 ns within its
+7.4 ns bound.
 
 Known limits
 ============
@@ -347,15 +357,9 @@ Known limits
 * The timing models leave out path exceptions with ``-through`` or ``-to``. Their
   ``scan_out`` arcs are therefore timed within one clock period instead of the shift
   period, which is tighter than the constraints.
-* The raw ``core_rst_n`` reaches the reset synchronizer of ``u_engine3`` 0.397 ns after
-  its 7.4 ns bound in flat timing at the slow corner (0.026 ns in the frozen levels). The
-  reset is released through that synchronizer, so by its structure the late arrival can
-  move the release inside ``u_engine3`` by one ``core_clk`` cycle, while the engine's
-  ports accept nothing until it is out of reset. This follows from reading the design
-  and was not simulated with delays.
-* Sign-off of the ECO levels in run 16 read the derived rules unscaled at every corner,
-  because sign-off takes a project's own rules as given. From run 17 on, each corner
-  reads derived rules with the corner's factor on top, as in the frozen levels.
+* The engines' share of the ``core_rst_n`` bound, 0.8 ns, was derived from one flat
+  figure at the slow corner, and the engine's own sign-off drives its pin from a
+  sg13g2_buf_4 with no input slew. Only flat timing shows the share as used.
 * The SPEF comes from the layout tool's extraction, not from sign-off's. On the frozen
   layouts of run 16 it read the top's worst setup paths at the slow corner up to
   0.085 ns more pessimistically than sign-off, and the engine's up to 0.067 ns. Hold and
@@ -368,7 +372,7 @@ Known limits
 * The design-rule deck ran without the kit's extra rules and without density, and the
   SRAMs and, at the top, the engines were black boxes to the top's DRC and LVS, judged
   in their own runs. The strict antenna deck for the diodes at the engines' edges found
-  no marker on the frozen top or on the ECO top in run 17.
+  no marker on the frozen top or on the ECO top in run 20.
 * Every gate-level simulation (sign-off's, the scan shift and the four-state run) ran
   without delays.
 * The MQ lane decodes a carry through the bytes 0xFF, 0x7F, 0xFF, 0x80 of a damaged
