@@ -194,6 +194,9 @@ What was noticed and left
   terminate, and which one was not logged.
 * The top's worst supply current rose to 0.757 (frozen) and 0.767 (ECO) of
   the DC limit, on a VDD via stack at (59.31, 899.64) on the west edge, where
-  run 16 read 0.621 at the ECO top. It passes. Its cause was not examined.
+  run 16 read 0.621 at the ECO top. It passes. The rows there hold six of the
+  ``core_clk`` tree's sg13g2_buf_8 (levels 6, 23, 24, 25 and 28 and one leaf
+  buffer) within 40 um of the stack, which switch every cycle;
+  the layout was not compared with run 16's.
 * The engine's hold at the fast corner is +0.035 ns, below the 0.05 ns that
   the flow's repair aims at.
