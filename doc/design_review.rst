@@ -141,3 +141,95 @@ Second review
      - On ``core_rst_n`` both neighbours abandon any partial record or block. The first
        word accepted or sent afterwards starts a new one.
      - ``test=reset_core``.
+
+Functional ECO review (release 1.1)
+===================================
+
+The plan of release 1.1's carry change, in the specification's *MQ decoder*, was reviewed
+twice before its RTL was written, each time by a reviewer who had only the requirements,
+the plan and the reference model. The first review read a version with a stall rule and
+two mark registers, and the second read the revision that the first led to. Both reviews
+found the arithmetic of the carry right in every case that they ran. Cases are named by
+their segment bytes in hexadecimal, and unit cases by the make target of the MQ lane's
+unit tests.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The plan held that only a damaged segment carries a byte of 0x80 to 0x8F after
+       0xFF. The encoder writes one whenever a carry reaches the bit that it stuffed (3.1%
+       of the 0xFF bytes in 3,000 encoded segments), as in 00 FF 87 BF, whose symbol 8 is
+       wrong without the carry.
+     - medium
+     - The specification says that such carries occur in valid segments, and the cost
+       statement no longer rests on their absence.
+     - ``review_cases`` (00 FF 87 BF); ``lane_model`` and the top bench's encoded cases.
+   * - E2
+     - With two mark registers and no rule for when a marked chunk enters the stream, 00
+       FF 80 FF 80 ... at full rate reaches three marks and loses a carry.
+     - high
+     - The revision drops the stall and keeps up to four marks in a queue, a bound that
+       the second review confirmed and the RTL asserts.
+     - ``review_cases`` (00 FF 80 repeated); the queue assertion in every run.
+   * - E3
+     - The plan did not say when INITDEC clears the marks. Cleared late, two marks left by
+       one pass stall the next (12 FF 85 33), since INITDEC waits for 32 bits.
+     - medium
+     - Everything is cleared in the cycle that takes the lane command.
+     - ``review_cases`` (a pass with marks left, then 12 FF 85 33).
+   * - E4
+     - A first chunk that took a leading 0xFF alone without its carry would load 7F85 for
+       FF 85 33 44, where the standard loads 8005.
+     - low
+     - The first chunk adds INITDEC's carry from the second byte, behind a leading 1, and
+       the second byte gets no mark.
+     - ``review_cases`` (FF 85 33 44); ``lane_carry``.
+   * - E5
+     - The wait for a mark 16 or more bits deep served no bound.
+     - low
+     - The revision has no wait at all.
+     - Not applicable.
+   * - F1
+     - The plan was silent on bytes that the window offers between a pass's end and the
+       next pass's command. A lane that took them would lose the next segment's first
+       bytes.
+     - medium
+     - The specification states that the sequencer raises ``seg_start`` in the cycle of
+       the lane command, to an idle lane only, as the engine's sequencer does.
+     - The top bench's cases, which run every pass through the sequencer. No test holds
+       the command back on its own.
+   * - F2
+     - The plan gave no condition for INITDEC or a decision to run.
+     - low
+     - The specification gives both (32 and 16 stream bits).
+     - ``lane_damaged`` with window stalls.
+   * - F3
+     - The argument for a queue of four counted five entries.
+     - low
+     - The argument now counts three marks in the stream and one joining with a chunk.
+     - The queue assertion; ``review_cases`` (00 FF 80 repeated).
+   * - F4
+     - The flag that spares the second byte its mark was not among the flags cleared at a
+       pass start. A pass that ends after its first chunk on FF 85 would cost the next
+       pass (12 34 FF 85 33) its mark.
+     - low
+     - The flag is cleared with the rest.
+     - ``review_cases`` (FF 85 10 20, then 12 34 FF 85 33).
+   * - F5
+     - Two figures were wrong: a chunk holds at most 16 bits, and the earliest mark is the
+       18th bit of the pass, one bit deep after INITDEC.
+     - low
+     - Both figures corrected; the RTL asserts that no mark lies within INITDEC's bits.
+     - ``review_cases`` (12 FF 85 55).
+   * - F6
+     - The one-byte first chunk costs a cycle a pass, which the cost statement left out.
+     - low
+     - The statement names it; release 1.0.1 takes the same cycle.
+     - Bench throughput figures of the new levels.

@@ -423,6 +423,99 @@ where it coded or refined a sample, through the bit mask in both cases. Each raw
 for its one pass type by the parameter ``PASS_TYPE`` of ``t1_raw_lane`` (1 SP for raw lane 0,
 2 MR for raw lane 1), so that neither holds the logic of the other pass.
 
+MQ decoder
+----------
+
+The MQ lane decodes one symbol a cycle with ``t1_mq_decoder``, which follows the decoder
+of T.800 C.3. Its symbol loop is the 16-bit code register (the high half of the
+standard's C register) and the 16-bit interval, compared and renormalized against the Qe
+and LPS shift of the lane's step registers in one cycle. Behind the code register lies a
+48-bit bit stream, fed by the byte preparation one chunk of up to 16 bits a cycle from the
+lane's four-byte window (*Segment store and byte windows*). The first chunk of a pass takes
+the first byte alone, behind a leading 0 bit that INITDEC's C register holds above it.
+Every later chunk takes two bytes, or one where the second is a marker. INITDEC loads the
+code register once the stream holds 32 bits, and the decoder decides while the stream
+holds 16 bits or more, which covers the longest LPS shift. Waiting for window data is the
+lane's only wait. Each byte is classified by the byte before it:
+
+======================== ===================================================================
+byte after 0xFF          what the decoder does
+======================== ===================================================================
+0x00 to 0x7F             takes its low seven bits
+0x80 to 0x8F             takes its low seven bits; its bit 7 is a carry into the 0xFF before
+                         it (see *Carries*)
+0x90 and above           a marker: the 0xFF gives its eight bits, and the decoder feeds 1 bits
+                         from then on for the rest of the pass, without taking another byte
+======================== ===================================================================
+
+After any other byte, the next byte gives all eight bits. Past the end of the segment the
+window holds 0xFF, so a 0xFF there or at the segment's last byte is followed by a marker.
+The encoder writes a byte of 0x80 to 0x8F after 0xFF when a carry reaches the bit that it
+stuffed there, so such carries occur in valid segments as well as in damaged ones.
+
+Carries
+~~~~~~~
+
+The standard's BYTEIN adds a byte that follows 0xFF as ``B << 9``, so its bit 7 lands on
+the last bit of the 0xFF. BYTEIN takes that byte only when the renormalization needs its
+first bit, which is when every bit of the 0xFF is already in the code register. The carry
+therefore adds one to the code register at that moment, and rolls through the 0xFF and
+any bits before it that are ones, modulo 2^16; the bits that have left the register are
+gone. Every decision before that shift sees the code register without the carry, and every
+decision after it sees the carry.
+
+Release 1.0.1 (``t1_engine``, ``t1_engine_eco``) adds the carry into the bytes in the byte
+preparation, into the 0xFF and the byte before it, when the window shows the 0x80 to 0x8F
+byte two bytes ahead. This differs from the standard in two ways. A chain such as 0xFF,
+0x7F, 0xFF, 0x80 carries further back than the window sees, and the carry is lost. And
+even a carry that the window does see enters the code register with the byte before the
+0xFF, eight or more bits early, so that the decisions in between see a code register one
+greater than the standard's, and differ whenever the standard's equals Qe - 1.
+
+Release 1.1 (``t1_engine_eco2``) adds the carry where and when the standard does:
+
+* Byte preparation. A byte 0x80 to 0x8F after 0xFF gives its low seven bits and a carry
+  mark on the first of them. No carry is added into any byte, with one exception: when
+  the first byte of the pass is 0xFF and the second is 0x80 to 0x8F, INITDEC itself adds
+  the carry before the first decision, so the first chunk holds 0x00 behind a leading 1,
+  and the second byte gets no mark. The preparation reads the window's first two bytes
+  only. Bytes three and four are no longer read, since no carry needs look-ahead.
+* Marks. The decoder counts the bits that enter the stream in a pass (modulo 64) and
+  keeps each mark as the count of its marked bit, in a queue of four, oldest first. A
+  mark's depth below the head of the stream is its count less the bits entered, plus the
+  bits in the stream. Two marks lie at least 15 bits apart (the seven bits of the marked
+  byte and the eight of the next 0xFF), and a marked byte enters the stream whole with its
+  chunk, so the stream holds three marks at most and a fourth joins with a chunk. The
+  earliest possible mark has bit count 17 (the 18th bit of the pass, behind the leading
+  bit, a normal byte and a 0xFF), so no mark lies within the 16 bits that INITDEC loads,
+  and such a mark lies one bit deep after it. The RTL asserts both bounds.
+* Code register. The code register is formed as before from the branch taken, and a
+  renormalization by ``s`` bits (the LPS shift, or one or two in the MPS branch) that
+  shifts in the oldest mark, which lies ``d`` bits deep with ``d < s``, adds
+  ``2^(s - d)``, modulo 2^16. That is the standard's one at the last bit of the 0xFF,
+  which now lies ``s - d`` bits up in the renormalized register. The mark then leaves the
+  queue. Each branch forms its addend from the step registers and the mark alone (the MPS
+  branch adds 2 or 4), and the comparison only picks one, so the comparison and the
+  decision keep their depth. A chain of any length is resolved, because the carry is an
+  addition to the code register as in the standard, not to the bytes.
+* Stall. None: the lane takes no extra cycle for a carry, and the byte preparation never
+  waits for the queue.
+* INITDEC of a new pass clears the chunk, the stream, the bit count, the queue, the
+  flags after 0xFF and after a marker, and the flag that spares the second byte its mark,
+  and sets the first-byte flag, in the cycle that takes the lane command. The sequencer
+  raises ``seg_start`` in that cycle too, and only to an idle lane, so no byte of the new
+  segment reaches the decoder before it.
+* A marker right after a carry (0xFF, 0x85, 0xFF, 0x95) keeps the mark of 0x85; the 1 bits
+  that follow the marker carry none.
+
+Cost: no cycle. The one-byte first chunk costs a cycle a pass as in release 1.0.1. The
+added carry is an addition of a power of two at the end of the code register's logic,
+whose setup slack at the slow corner was about 1.6 ns in release 1.0.1's kit-update
+sign-off (run 20). The plain next value of the code register stays a net of its
+own (a ``keep``), so that the released layout's logic for it serves the functional ECO
+unchanged. The change adds 40 registers: the six-bit bit count, four six-bit marks, the
+queue's pointers and count, two chunk mark bits and the flag after the first byte.
+
 Writer to sequencer (frozen contract)
 -------------------------------------
 
@@ -727,6 +820,13 @@ stream +case=workload_small +control=41   the small-block workload on engine 2 a
 stream +case=corners +control=81          the corner cases on engine 3 alone
 ========================================= ===============================================================
 
+The bench of release 1.1, in the patched copy of *Functional ECO*, adds the run
+``carry``: twelve records, six of them with damaged MQ segments whose carries reach the
+MQ lane of every engine while the other engines decode, sent at full rate and again with
+gaps and back-pressure. Its sign-off configurations list it in place of ``stream
++case=corners +control=81``, since sign-off takes twelve runs at most, and the corner
+cases still run on all engines in ``corners``.
+
 The counters' release is checked at the end of the reset_ahb run. The bench holds one
 skipped beat on ``cf_``, releases ``hresetn`` and takes the beat at the last ``core_clk``
 edge before the next ``hclk`` rising edge, where the copy of ``hresetn`` toward
@@ -957,3 +1057,35 @@ pin         the first signal pin moved by 1 um                   FAIL   PASS    
 pin-layer   the first signal pin's shape on another metal layer  FAIL   PASS    FAIL
 garbled     one component's placement left with one coordinate   FAIL   FAIL    FAIL
 =========== ==================================================== ====== ======= =====
+
+Functional ECO
+==============
+
+Release 1.1 takes the carry change of *MQ decoder* by a functional ECO on the kit-update
+layouts, into the levels ``t1_engine_eco2`` and ``hinterland_t1_eco2``. The frozen RTL,
+bench and tests stay as they are. The change is ``eco/eco2.patch``, which ``make
+eco2-src`` applies to a copy in ``build/eco2/src``, and the new levels' design
+descriptions read that copy. The engine's ECO resynthesizes the patched RTL with the
+frozen settings, brings the changed registers' cones into the kit-update engine's routed
+database, and repairs and routes only the new logic, with every start cell held in place.
+The top takes the new engine's views and changes only where its timing needs it.
+
+``make check-eco2 ECO_LEVEL=t1_engine`` (or ``hinterland_t1``) compares each new layout
+with its start, the kit-update layout, by the rules of *Kit-update ECO* with these
+differences:
+
+======== ===================================================================================
+check    rule
+======== ===================================================================================
+banned   no instance of a banned cell
+changed  fewer than 2% of the start layout's standard-cell instances changed, counting
+         added, removed, resized and moved apart, and a banned master as any other
+kept     no start cell removed but those that the engine's ECO lists in
+         ``reports/removed_cells.txt``, none of those still placed, and no start cell moved
+         unless it was also resized; the top may remove none
+fixed    as for the kit-update ECO
+======== ===================================================================================
+
+``make check-eco2-fault`` runs the checks on copies of both kit-update layouts that
+``tests/eco/make_fault.py`` alters, and fails when any check gives another verdict than
+the one that the copy calls for.
