@@ -227,6 +227,9 @@ include scripts/flat.mk
 # Kit-update ECO of both levels
 include eco/eco.mk
 
+# Functional ECO of both levels, release 1.1
+include eco/eco2.mk
+
 FORCE:
 
 define newline

@@ -6,6 +6,8 @@
 LEVELS := t1_engine hinterland_t1
 DESIGN_FILE_t1_engine := designs/t1_engine.json
 DESIGN_FILE_hinterland_t1 := design.json
+DESIGN_FILE_t1_engine_eco2 := designs/t1_engine_eco2.json
+DESIGN_FILE_hinterland_t1_eco2 := designs/hinterland_t1_eco2.json
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_FILE_$(1)))
 
 # Build folder
