@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Kit-update ECO against the frozen layout
+# ECO layout against its start layout
 
 import argparse
 import math
@@ -7,13 +7,14 @@ import re
 import shlex
 import subprocess
 import sys
+from fractions import Fraction
 from pathlib import Path
 
 HERE = Path(__file__).resolve().parent
 sys.path.insert(0, str(HERE))
 from count_banned import BANNED  # noqa: E402
 
-CHANGED_LIMIT = 5
+CHANGED_LIMIT = Fraction(5)
 ORIENTS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
 SECTION = re.compile(r"^([A-Z]+)\s+(\d+)\s*;$")
 
@@ -386,7 +387,9 @@ def is_uncounted(cell_class):
 
 
 # Check 2: changed standard cells
-def check_changed(level, frozen, eco, classes):
+# Under the kit-update rules a banned cell's replacement is not counted. Under
+# the functional rules it counts as resized, as every other change of master.
+def check_changed(level, frozen, eco, classes, limit=CHANGED_LIMIT, functional=False):
     def counted(layout):
         return {name: component for name, component in layout.components.items()
                 if component.master in classes and not is_uncounted(classes[component.master])}
@@ -397,21 +400,23 @@ def check_changed(level, frozen, eco, classes):
     base = len(before)
     skipped = [component.master for component in frozen.components.values()
                if component.master in classes and is_uncounted(classes[component.master])]
-    say(f"changed {level}: {base} standard cells in the frozen layout, {len(skipped)} not counted "
-        f"({', '.join(sorted(set(skipped))) or 'none'})")
+    say(f"changed {level}: {base} standard cells in the {'start' if functional else 'frozen'} layout, "
+        f"{len(skipped)} not counted ({', '.join(sorted(set(skipped))) or 'none'})")
 
     # Sort each instance into one kind
     kinds = {"added": sorted(set(after) - set(before)), "removed": sorted(set(before) - set(after)),
              "resized": [], "moved": [], "replaced": [], "replaced and moved": []}
+    resized_moved = 0
     for name in sorted(set(before) & set(after)):
         old = before[name]
         new = after[name]
         moved = old.place() != new.place()
         if old.master != new.master:
-            if old.master in BANNED and new.master not in BANNED:
+            if not functional and old.master in BANNED and new.master not in BANNED:
                 kinds["replaced and moved" if moved else "replaced"].append(name)
             else:
                 kinds["resized"].append(name)
+                resized_moved += moved
         elif moved:
             kinds["moved"].append(name)
 
@@ -427,16 +432,20 @@ def check_changed(level, frozen, eco, classes):
     # Give the share
     changed = sum(len(kinds[kind]) for kind in ("added", "removed", "resized", "moved"))
     replaced = len(kinds["replaced"]) + len(kinds["replaced and moved"])
-    say(f"changed {level}: added {len(kinds['added'])}, removed {len(kinds['removed'])}, "
-        f"resized {len(kinds['resized'])}, moved {len(kinds['moved'])}, "
-        f"banned cells replaced {replaced} (moved as well {len(kinds['replaced and moved'])})")
+    if functional:
+        say(f"changed {level}: added {len(kinds['added'])}, removed {len(kinds['removed'])}, "
+            f"resized {len(kinds['resized'])} (moved as well {resized_moved}), moved {len(kinds['moved'])}")
+    else:
+        say(f"changed {level}: added {len(kinds['added'])}, removed {len(kinds['removed'])}, "
+            f"resized {len(kinds['resized'])}, moved {len(kinds['moved'])}, "
+            f"banned cells replaced {replaced} (moved as well {len(kinds['replaced and moved'])})")
     if not base:
-        say(f"changed {level}: the frozen layout has no standard cell")
+        say(f"changed {level}: the {'start' if functional else 'frozen'} layout has no standard cell")
         return False
     share = 100.0 * changed / base
-    passed = changed * 100 < CHANGED_LIMIT * base
-    say(f"changed {level}: {changed} of {base} = {share:.3f}%, must be under {CHANGED_LIMIT:g}% "
-        f"(fails at {(CHANGED_LIMIT * base + 99) // 100}) {'PASS' if passed else 'FAIL'}")
+    passed = changed * 100 < limit * base
+    say(f"changed {level}: {changed} of {base} = {share:.3f}%, must be under {float(limit):g}% "
+        f"(fails at {math.ceil(limit * base / 100)}) {'PASS' if passed else 'FAIL'}")
     return passed
 
 
@@ -512,6 +521,85 @@ def check_fixed(level, frozen, eco, classes, masters):
     return passed
 
 
+# Check 4: start cells kept in place
+# A functional ECO places its new cells around locked start cells. Only the
+# cells that it lists as removed may leave the start layout, and only a
+# resized cell may move, because legalization can shift a wider cell in its
+# row. The list must name exactly the start cells that are gone.
+def read_removed(path):
+    names = set()
+    with open(path) as file:
+        for line in file:
+            name = line.strip()
+            if name and not name.startswith("#"):
+                names.add(name)
+    return names
+
+
+def check_kept(level, start, eco, classes, removed_path):
+    misses = []
+
+    # Read the cells that the ECO lists as removed
+    # Without a list that can be read, removed cells are not judged one by one.
+    listed = set()
+    if removed_path:
+        try:
+            listed = read_removed(removed_path)
+        except OSError as error:
+            misses.append(f"cannot read the list of removed cells: {error}")
+            listed = None
+        else:
+            say(f"kept {level}: {len(listed)} cells listed as removed in {removed_path}")
+    else:
+        say(f"kept {level}: no list of removed cells, so no start cell may be removed")
+
+    # Compare every standard cell of the start layout
+    def counted(layout):
+        return {name: component for name, component in layout.components.items()
+                if component.master in classes and not is_uncounted(classes[component.master])}
+
+    before = counted(start)
+    after = counted(eco)
+    removed = sorted(set(before) - set(after))
+    moved = []
+    resized_moved = []
+    for name in sorted(set(before) & set(after)):
+        old = before[name]
+        new = after[name]
+        if old.place() == new.place():
+            continue
+        if old.master == new.master:
+            moved.append(name)
+        else:
+            resized_moved.append(name)
+    if listed is not None:
+        for name in removed:
+            if name not in listed:
+                misses.append(f"{name} ({before[name].master}) is removed but not listed")
+        for name in sorted(listed):
+            if name not in start.components:
+                misses.append(f"{name} is listed as removed but is not in the start layout")
+            elif name in eco.components:
+                misses.append(f"{name} is listed as removed but is still in the ECO layout")
+    for name in moved:
+        misses.append(f"{name} ({before[name].master}) moved: {before[name].where()} -> {after[name].where()}")
+    for name in resized_moved[:3]:
+        say(f"kept {level}: resized and moved: {name}: {before[name].master} {before[name].where()} -> "
+            f"{after[name].master} {after[name].where()}")
+
+    # Give the verdict
+    for miss in misses[:20]:
+        say(f"kept {level}: miss: {miss}")
+    if len(misses) > 20:
+        say(f"kept {level}: {len(misses) - 20} more misses")
+    say(f"kept {level}: misses {len(misses)}")
+    passed = not misses
+    say(f"kept {level}: {len(before)} start cells, removed {len(removed)}, "
+        f"listed {'none' if listed is None else len(listed)}, "
+        f"moved {len(moved)}, resized and moved {len(resized_moved)} {'PASS' if passed else 'FAIL'}")
+    return passed
+
+
 # Check 1: banned cells
 def check_banned(level, eco_path):
     result = subprocess.run([sys.executable, str(HERE / "count_banned.py"), "--max", "0", eco_path],
@@ -536,37 +624,48 @@ def read_both(args):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("check", choices=["all", "banned", "changed", "fixed"])
-    parser.add_argument("--frozen", required=True, help="DEF of the frozen routed layout")
+    parser.add_argument("check", choices=["all", "banned", "changed", "fixed", "kept"])
+    parser.add_argument("--frozen", required=True, help="DEF of the layout that the ECO starts from")
     parser.add_argument("--eco", required=True, help="DEF of the ECO layout")
     parser.add_argument("--cell-lef", required=True, help="LEF of the standard cells")
     parser.add_argument("--macro", action="append", default=[], help="master of a macro that must stay in place")
     parser.add_argument("--level", help="name in the verdicts, by default the frozen DEF's folder")
+    parser.add_argument("--functional", action="store_true",
+                        help="rules of a functional ECO: every changed cell counts, and all adds the kept check")
+    parser.add_argument("--limit", type=Fraction, default=CHANGED_LIMIT,
+                        help="share of changed standard cells in percent that fails, 5 by default")
+    parser.add_argument("--allowed-removed", help="file naming each start cell that the ECO removes, one a line")
     args = parser.parse_args()
 
     level = args.level or Path(args.frozen).parent.name
+    if args.check == "all":
+        wanted = ["banned", "changed", "fixed"] + (["kept"] if args.functional else [])
+    else:
+        wanted = [args.check]
     results = {}
-    if args.check in ("all", "banned"):
+    if "banned" in wanted:
         results["banned"] = check_banned(level, args.eco)
-    if args.check in ("all", "changed", "fixed"):
+    compared = [check for check in wanted if check != "banned"]
+    if compared:
         try:
             classes = read_cell_classes(args.cell_lef)
             frozen, eco = read_both(args)
         except DefError as error:
             say(f"cannot compare: {error}")
-            for check in ("changed", "fixed"):
-                if args.check in ("all", check):
-                    results[check] = False
-                    say(f"{check} {level}: FAIL")
+            for check in compared:
+                results[check] = False
+                say(f"{check} {level}: FAIL")
         else:
-            if args.check in ("all", "changed"):
-                results["changed"] = check_changed(level, frozen, eco, classes)
-            if args.check in ("all", "fixed"):
+            if "changed" in wanted:
+                results["changed"] = check_changed(level, frozen, eco, classes, args.limit, args.functional)
+            if "fixed" in wanted:
                 if not args.macro:
                     say("fixed: no macro master given")
                     results["fixed"] = False
                 else:
                     results["fixed"] = check_fixed(level, frozen, eco, classes, args.macro)
+            if "kept" in wanted:
+                results["kept"] = check_kept(level, frozen, eco, classes, args.allowed_removed)
 
     failed = [check for check, passed in results.items() if not passed]
     say(f"{level}: {len(results) - len(failed)} of {len(results)} checks pass"

@@ -15,12 +15,12 @@ ENGINE_COUNT = 4
 LATENCY_SLEW = 0.1
 
 
-def level_files(level):
-    names = [f"{level}.gds", f"{level}.lef", f"{level}.v"]
-    names += [f"{level}_{corner}.lib" for corner in CORNERS]
-    names += [f"{level}_{corner}.spef" for corner in CORNERS]
-    names += [f"{level}_{mode}.sdc" for mode in MODES]
-    return [f"{level}/{name}" for name in names]
+def level_files(folder, design):
+    names = [f"{design}.gds", f"{design}.lef", f"{design}.v"]
+    names += [f"{design}_{corner}.lib" for corner in CORNERS]
+    names += [f"{design}_{corner}.spef" for corner in CORNERS]
+    names += [f"{design}_{mode}.sdc" for mode in MODES]
+    return [f"{folder}/{name}" for name in names]
 
 
 def sha256(path):
@@ -41,13 +41,24 @@ def commit():
     return head.stdout.strip() + (" with local changes" if state.stdout.strip() else "")
 
 
+# A level is named FOLDER or FOLDER:DESIGN, where the folder under the
+# hand-off holds the design's views. A folder other than the design's name
+# ends in a suffix, such as _eco2, which pairs a top with its engine.
+def parse_name(name):
+    folder, _, design = name.partition(":")
+    design = design or folder
+    if not folder.startswith(design):
+        sys.exit(f"handoff: the folder {folder} does not begin with its design's name {design}")
+    return folder, design
+
+
 def parse_levels(pairs):
     levels = {}
     for pair in pairs:
         name, _, source = pair.partition("=")
         if not source:
-            sys.exit(f"handoff: give a level as NAME=SOURCE, not '{pair}'")
-        levels[name] = source
+            sys.exit(f"handoff: give a level as FOLDER[:DESIGN]=SOURCE, not '{pair}'")
+        levels[parse_name(name)] = source
     return levels
 
 
@@ -56,16 +67,16 @@ def parse_levels(pairs):
 def write_manifest(args):
     levels = parse_levels(args.level)
     rows = []
-    for level, source in levels.items():
+    for (folder, design), source in levels.items():
         database = os.path.join(source, "final.odb")
         if not os.path.isfile(database):
             sys.exit(f"handoff manifest: no routed database {database}")
         database_hash = sha256(database)
-        for name in level_files(level):
+        for name in level_files(folder, design):
             path = os.path.join(args.out, name)
             if not os.path.isfile(path):
                 sys.exit(f"handoff manifest: {path} is missing")
-            rows.append((name, str(os.path.getsize(path)), sha256(path), level, database, database_hash))
+            rows.append((name, str(os.path.getsize(path)), sha256(path), folder, database, database_hash))
             print(f"handoff manifest: {name} {rows[-1][1]} bytes")
     lines = [
         "# hinterland-T1 hand-off",
@@ -157,50 +168,55 @@ def check_gds(out, levels, problems):
         problems.append(f"the GDS check needs KLayout's Python module: {error}")
         return
     layouts = {}
-    for level in levels:
-        path = os.path.join(out, level, f"{level}.gds")
+    for folder, design in levels:
+        path = os.path.join(out, folder, f"{design}.gds")
         if not os.path.isfile(path):
             continue
         layout = db.Layout()
         layout.read(path)
         tops = [cell.name for cell in layout.top_cells()]
-        if tops != [level]:
-            problems.append(f"{path} has the top cells {tops}, not {level} alone")
+        if tops != [design]:
+            problems.append(f"{path} has the top cells {tops}, not {design} alone")
             continue
-        layouts[level] = layout
-        print(f"handoff check: {path} has the top cell {level}")
+        layouts[folder] = layout
+        print(f"handoff check: {path} has the top cell {design}")
 
-    # Compare the engines merged into the top with the engine handed off
-    tops = [level for level in layouts if level != ENGINE]
-    if ENGINE not in layouts:
-        return
-    engine = layouts[ENGINE]
-    reference = gds_fingerprint(engine, engine.cell(ENGINE))
-    for level in tops:
-        layout = layouts[level]
-        placed = [inst for inst in layout.cell(level).each_inst() if inst.cell.name == ENGINE]
+    # Compare the engines merged into each top with the engine handed off
+    # beside it, the one whose folder has the same suffix
+    for folder, design in levels:
+        if design == ENGINE or folder not in layouts:
+            continue
+        engine_folder = ENGINE + folder[len(design):]
+        if engine_folder not in layouts:
+            if (engine_folder, ENGINE) not in levels:
+                problems.append(f"{folder} is handed off without its engine {engine_folder}")
+            continue
+        engine = layouts[engine_folder]
+        reference = gds_fingerprint(engine, engine.cell(ENGINE))
+        layout = layouts[folder]
+        placed = [inst for inst in layout.cell(design).each_inst() if inst.cell.name == ENGINE]
         if len(placed) != ENGINE_COUNT:
-            problems.append(f"{level}.gds places {len(placed)} {ENGINE} cells, not {ENGINE_COUNT}")
+            problems.append(f"{folder}/{design}.gds places {len(placed)} {ENGINE} cells, not {ENGINE_COUNT}")
             continue
         merged = gds_fingerprint(layout, layout.cell(ENGINE))
         if merged != reference:
-            problems.append(f"the {ENGINE} cell in {level}.gds differs from {ENGINE}.gds "
+            problems.append(f"the {ENGINE} cell in {folder}/{design}.gds differs from {engine_folder}/{ENGINE}.gds "
                             f"({merged[0]} against {reference[0]} instances, shapes on "
                             f"{len(merged[1])} against {len(reference[1])} layers)")
             continue
-        print(f"handoff check: the {ENGINE_COUNT} {ENGINE} cells in {level}.gds equal {ENGINE}.gds "
-              f"({reference[0]} instances, {sum(reference[1].values())} shapes of its own)")
+        print(f"handoff check: the {ENGINE_COUNT} {ENGINE} cells in {folder}/{design}.gds equal "
+              f"{engine_folder}/{ENGINE}.gds ({reference[0]} instances, {sum(reference[1].values())} shapes of its own)")
 
 
 def check(args):
-    levels = args.level
+    levels = [parse_name(name) for name in args.level]
     problems = []
     entries, manifest_problems = read_manifest(args.out)
     problems += manifest_problems
 
     # Every file present, non-empty and as the manifest lists it
-    for level in levels:
-        for name in level_files(level):
+    for folder, design in levels:
+        for name in level_files(folder, design):
             path = os.path.join(args.out, name)
             if not os.path.isfile(path):
                 problems.append(f"{path} is missing")
@@ -219,26 +235,26 @@ def check(args):
                 print(f"handoff check: {name} {size} bytes, as listed")
 
     # Abstract of the routed die
-    for level in levels:
-        lef = os.path.join(args.out, level, f"{level}.lef")
-        if not os.path.isfile(lef) or entries is None or f"{level}/{level}.lef" not in entries:
+    for folder, design in levels:
+        lef = os.path.join(args.out, folder, f"{design}.lef")
+        if not os.path.isfile(lef) or entries is None or f"{folder}/{design}.lef" not in entries:
             continue
-        source_def = os.path.join(os.path.dirname(entries[f"{level}/{level}.lef"][4]), "final.def")
-        size = lef_size(lef, level)
+        source_def = os.path.join(os.path.dirname(entries[f"{folder}/{design}.lef"][4]), "final.def")
+        size = lef_size(lef, design)
         die = die_size(source_def) if os.path.isfile(source_def) else None
         if size is None:
-            problems.append(f"{lef} has no MACRO {level} with a SIZE")
+            problems.append(f"{lef} has no MACRO {design} with a SIZE")
         elif die is None:
             problems.append(f"no die area in {source_def}")
         elif max(abs(size[0] - die[0]), abs(size[1] - die[1])) > 0.005:
             problems.append(f"{lef} gives {size[0]} x {size[1]} um, the routed die is {die[0]} x {die[1]} um")
         else:
-            print(f"handoff check: {level}.lef is {size[0]} x {size[1]} um, as the routed die")
+            print(f"handoff check: {folder}/{design}.lef is {size[0]} x {size[1]} um, as the routed die")
 
     # Clock latency that each timing model gives
-    for level in levels:
+    for folder, design in levels:
         for corner in CORNERS:
-            lib = os.path.join(args.out, level, f"{level}_{corner}.lib")
+            lib = os.path.join(args.out, folder, f"{design}_{corner}.lib")
             if not os.path.isfile(lib):
                 continue
             try:
@@ -255,7 +271,7 @@ def check(args):
                 slews = tables["index"]
                 near = min(range(len(slews)), key=lambda index: abs(slews[index] - LATENCY_SLEW))
                 for index in sorted({0, near}):
-                    print(f"handoff check: {level} {corner} {pin} clock latency {tables['min'][index]:.3f} to "
+                    print(f"handoff check: {folder} {corner} {pin} clock latency {tables['min'][index]:.3f} to "
                           f"{tables['max'][index]:.3f} ns at an input slew of {slews[index]:g} ns")
 
     check_gds(args.out, levels, problems)
@@ -272,12 +288,12 @@ def main():
     commands = parser.add_subparsers(dest="command", required=True)
     manifest = commands.add_parser("manifest", help="write manifest.tsv")
     manifest.add_argument("--out", required=True)
-    manifest.add_argument("--level", action="append", required=True, help="NAME=SOURCE folder")
+    manifest.add_argument("--level", action="append", required=True, help="FOLDER[:DESIGN]=SOURCE folder")
     manifest.add_argument("--rules", required=True)
     manifest.add_argument("--run", default="")
     files = commands.add_parser("check", help="check the files against the manifest")
     files.add_argument("--out", required=True)
-    files.add_argument("--level", action="append", required=True)
+    files.add_argument("--level", action="append", required=True, help="FOLDER[:DESIGN]")
     args = parser.parse_args()
     if args.command == "manifest":
         write_manifest(args)

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Whole sign-off of the frozen and ECO levels
+# Whole sign-off of the frozen, kit-update and functional ECO levels
 set -u
 cd "$(dirname "$0")/.."
 
@@ -68,18 +68,15 @@ else
 fi
 cores=${SIGNOFF_CORES:-6}
 
-# Run one step in the folders that it writes, log it, and leave its verdict in
-# a status file
+# Start one step in the folders that it writes, log it, and wait for it
 # Each step empties its own folders first, so that files left by a stopped run
 # never reach the next one. Sign-off refuses a folder that holds files it did
 # not write. A layout step names no folder, since make redoes a stage whose
 # inputs changed and removes a target whose recipe was stopped.
-run_step() {
+launch() {
   local name=$1
   local folders=$2
   shift 2
-  local log="$out/$name.log"
-  local start=$SECONDS
   local folder
   rm -f "$out/$name.status"
   for folder in $folders; do
@@ -87,8 +84,16 @@ run_step() {
   done
   echo "signoff: $name: $*"
   # Wait for the step in the background, so that a stop is handled at once
-  "$@" > "$log" 2>&1 &
-  if wait $!; then
+  "$@" > "$out/$name.log" 2>&1 &
+  wait $!
+}
+
+# Run one step and leave its verdict in a status file
+run_step() {
+  local name=$1
+  local log="$out/$name.log"
+  local start=$SECONDS
+  if launch "$@"; then
     echo pass > "$out/$name.status"
     echo "signoff: $name: pass ($((SECONDS - start)) s)"
   else
@@ -97,6 +102,30 @@ run_step() {
   fi
   grep -E "^SIGNOFF |check: (PASS|FAIL)|check: .*(PASS|FAIL)$|banned cells: |flat timing: |scan: .*(PASS|FAIL)|xreset: .*(PASS|FAIL)|test: (PASS|FAIL)" \
     "$log" | tail -3 | sed 's/^/    /'
+}
+
+# Run one step that measures and is not judged, and print its figures
+# A timing run of a frozen layout on the new capacitance ends in a failure,
+# which is its expected result, so only its figure lines are printed.
+run_measure() {
+  local name=$1
+  local log="$out/$name.log"
+  local start=$SECONDS
+  launch "$@"
+  echo measured > "$out/$name.status"
+  if grep -q -E "^figures: |^flat timing: (func|shift) (slow|fast), setup" "$log"; then
+    echo "signoff: $name: measured ($((SECONDS - start)) s)"
+    grep -E "^figures: |^flat timing: (func|shift) (slow|fast), setup" "$log" | sed 's/^/    /'
+  else
+    echo "signoff: $name: no figures ($((SECONDS - start)) s), see $log"
+  fi
+}
+
+# Wait until a step run in another lane has left its verdict
+wait_for() {
+  until [ -e "$out/$1.status" ]; do
+    sleep 10
+  done
 }
 
 # Count the verdicts of the given steps
@@ -127,39 +156,53 @@ step kit "" make kit
 # Frozen levels on the new capacitance, before the ECO
 # Sign-off's timing checks with the ECO configurations read the frozen
 # databases, and flat timing reads their extraction with the derived rules.
-# These are the figures before the ECO, so their verdicts are printed but not
-# counted.
+# These are the figures before the ECO, so they are printed as measured and
+# not counted.
 BEFORE_ENGINE_SIGNOFF=build/signoff/t1_engine_eco_before
 BEFORE_TOP_SIGNOFF=build/signoff/hinterland_t1_eco_before
-run_step engine_before "$BEFORE_ENGINE_SIGNOFF" signoff run signoff/t1_engine_eco.toml --only slack,electrical -j "$cores" \
+run_measure engine_before "$BEFORE_ENGINE_SIGNOFF" signoff run signoff/t1_engine_eco.toml --only slack,electrical -j "$cores" \
   -D layout=build/flow/t1_engine --out "$BEFORE_ENGINE_SIGNOFF"
-run_step top_before "$BEFORE_TOP_SIGNOFF" signoff run signoff/hinterland_t1_eco.toml --only slack,electrical -j "$cores" \
+run_measure top_before "$BEFORE_TOP_SIGNOFF" signoff run signoff/hinterland_t1_eco.toml --only slack,electrical -j "$cores" \
   -D layout=build/flow/hinterland_t1 -D engine=build/flow/t1_engine \
   -D engine_report=build/signoff/t1_engine/report.json --out "$BEFORE_TOP_SIGNOFF"
-run_step flat_timing_before build/flat_before make flat-timing FLAT=build/flat_before FLAT_ENGINE_SIGNOFF=$BEFORE_ENGINE_SIGNOFF \
+run_measure flat_timing_before build/flat_before make flat-timing FLAT=build/flat_before FLAT_ENGINE_SIGNOFF=$BEFORE_ENGINE_SIGNOFF \
   FLAT_TOP_NETLIST=build/flow/hinterland_t1/final.v \
   FLAT_TOP_SPEF_slow=$BEFORE_TOP_SIGNOFF/parasitics/slow_1p08V_125C.spef \
   FLAT_TOP_SPEF_fast=$BEFORE_TOP_SIGNOFF/parasitics/fast_1p32V_m40C.spef
 run_step banned_before "" python3 scripts/count_banned.py build/flow/t1_engine/final.def build/flow/hinterland_t1/final.def
 
-# ECO levels
+# Kit-update ECO levels
 step engine_eco_layout "" make eco-engine eco-engine-handoff
 step top_eco_layout "" make eco-top eco-top-gds
 
-# Sign-offs, frozen and ECO side by side, and the strict antenna deck
-# Within each pair the engine goes first, because the top's sign-off reads
-# the engine's report. The strict antenna deck runs on one core for about
-# half an hour a top, and its bad input for about an hour, so they run beside
-# the sign-offs.
+# Functional ECO levels
+# Each starts from the kit-update layout of its level. The engine's patched
+# RTL is applied to a copy and synthesized first.
+step engine_eco2_layout "" make eco2-src eco2-synth eco2-engine eco2-engine-gds eco2-engine-handoff
+step top_eco2_layout "" make eco2-top eco2-top-gds
+
+# Sign-offs in two lanes, and the strict antenna deck beside them
+# An engine's sign-off at -j 6 held up to 13 GB when run alone, and each
+# strict antenna run holds up to 4 GB on one core for half an hour to an hour.
+# Two sign-offs and two antenna runs take 14 of the 15 cores and about 34 GB.
+# A third sign-off beside them would ask for 20 cores and, with three engines,
+# about 47 GB, so the functional ECO's pair follows the frozen engine in the
+# first lane. Each top's sign-off reads its engine's report, so the frozen top
+# waits in the second lane for the frozen engine.
 (
   run_step engine_signoff build/signoff/t1_engine signoff run signoff/t1_engine.toml -j "$cores" "${bars[@]}" \
     --out build/signoff/t1_engine
-  run_step top_signoff build/signoff/hinterland_t1 signoff run signoff/hinterland_t1.toml -j "$cores" "${bars[@]}" \
-    --out build/signoff/hinterland_t1
+  run_step engine_eco2_signoff build/signoff/t1_engine_eco2 signoff run signoff/t1_engine_eco2.toml -j "$cores" "${bars[@]}" \
+    --out build/signoff/t1_engine_eco2
+  run_step top_eco2_signoff build/signoff/hinterland_t1_eco2 signoff run signoff/hinterland_t1_eco2.toml -j "$cores" \
+    "${bars[@]}" --out build/signoff/hinterland_t1_eco2
 ) &
 (
   run_step engine_eco_signoff build/signoff/t1_engine_eco signoff run signoff/t1_engine_eco.toml -j "$cores" "${bars[@]}" \
     --out build/signoff/t1_engine_eco
+  wait_for engine_signoff
+  run_step top_signoff build/signoff/hinterland_t1 signoff run signoff/hinterland_t1.toml -j "$cores" "${bars[@]}" \
+    --out build/signoff/hinterland_t1
   run_step top_eco_signoff build/signoff/hinterland_t1_eco signoff run signoff/hinterland_t1_eco.toml -j "$cores" "${bars[@]}" \
     --out build/signoff/hinterland_t1_eco
 ) &
@@ -168,9 +211,14 @@ step top_eco_layout "" make eco-top eco-top-gds
   run_step eco_antenna_strict build/antenna_strict_eco/top make check-antenna-strict ANTENNA_GDS=build/flow/hinterland_t1_eco/final.gds \
     ANTENNA_STRICT=build/antenna_strict_eco
 ) &
-run_step antenna_strict_fault build/antenna_strict/fault make check-antenna-strict-fault &
+(
+  run_step antenna_strict_fault build/antenna_strict/fault make check-antenna-strict-fault
+  run_step eco2_antenna_strict build/antenna_strict_eco2/top make check-antenna-strict \
+    ANTENNA_GDS=build/flow/hinterland_t1_eco2/final.gds ANTENNA_STRICT=build/antenna_strict_eco2
+) &
 wait
-count engine_signoff top_signoff engine_eco_signoff top_eco_signoff antenna_strict eco_antenna_strict antenna_strict_fault
+count engine_signoff top_signoff engine_eco_signoff top_eco_signoff engine_eco2_signoff top_eco2_signoff \
+  antenna_strict eco_antenna_strict eco2_antenna_strict antenna_strict_fault
 
 # Own checks of the frozen levels
 # Flat timing reads the top's routed netlist with sign-off's extraction of it.
@@ -187,7 +235,7 @@ step current build/checks/current make check-current
 step top_floorplan build/checks/top_floorplan make check-top-floorplan
 step correlation "build/flow/t1_engine/reports/correlation build/flow/hinterland_t1/reports/correlation" make flow-correlation
 
-# Own checks of the ECO levels
+# Own checks of the kit-update ECO levels
 # The same checks read the ECO's layouts, netlists and sign-off reports.
 ECO_ENGINE=build/flow/t1_engine_eco
 ECO_TOP=build/flow/hinterland_t1_eco
@@ -211,7 +259,35 @@ step eco_current build/checks_eco/current make check-current $ECO_LEVELS
 step eco_top_floorplan build/checks_eco/top_floorplan make check-top-floorplan TOP_FLOORPLAN_DB=$ECO_TOP/final.odb CHECKS=build/checks_eco
 step kit_check build/kit/scratch/check make kit-check
 
-# Hand-off views of the ECO levels
+# Own checks of the functional ECO levels
+# The same checks read the functional ECO's layouts, netlists and sign-off
+# reports. Its changes are held to the functional rules against the
+# kit-update layouts, and the four-state run also takes its patched RTL.
+ECO2_ENGINE=build/flow/t1_engine_eco2
+ECO2_TOP=build/flow/hinterland_t1_eco2
+ECO2_ENGINE_SIGNOFF=build/signoff/t1_engine_eco2
+ECO2_TOP_SIGNOFF=build/signoff/hinterland_t1_eco2
+ECO2_LEVELS="SIGNOFF_t1_engine=$ECO2_ENGINE_SIGNOFF SIGNOFF_hinterland_t1=$ECO2_TOP_SIGNOFF \
+  ROUTED_t1_engine=$ECO2_ENGINE/final ROUTED_hinterland_t1=$ECO2_TOP/final CHECKS=build/checks_eco2"
+ECO2_FLAT="FLAT=build/flat_eco2 FLAT_ENGINE_NETLIST=$ECO2_ENGINE/final.v FLAT_ENGINE_DEF=$ECO2_ENGINE/final.def \
+  FLAT_ENGINE_SIGNOFF=$ECO2_ENGINE_SIGNOFF FLAT_TOP_NETLIST=$ECO2_TOP/final.v \
+  FLAT_TOP_SPEF_slow=$ECO2_TOP_SIGNOFF/parasitics/slow_1p08V_125C.spef \
+  FLAT_TOP_SPEF_fast=$ECO2_TOP_SIGNOFF/parasitics/fast_1p32V_m40C.spef"
+ECO2_NETLISTS="ENGINE_NETLIST=$PWD/$ECO2_ENGINE/final.v TOP_NETLIST=$PWD/$ECO2_TOP/final.v"
+ECO2_RTL="DESIGN_FILES=$(python3 -c 'import json; print(" ".join(json.load(open("designs/hinterland_t1_eco2.json"))["files"]))')"
+step eco2_changes_engine build/eco2_checks/t1_engine make check-eco2 ECO_LEVEL=t1_engine
+step eco2_changes_top build/eco2_checks/hinterland_t1 make check-eco2 ECO_LEVEL=hinterland_t1
+step eco2_power_sources "" make check-power-sources POWER_SOURCES_CONFIG=signoff/hinterland_t1_eco2.toml
+step eco2_flat_timing build/flat_eco2 make flat-timing $ECO2_FLAT
+step eco2_scan_shift build/sim/scan_eco2 make -C tests/scan engine top $ECO2_NETLISTS SIM_BUILD=$PWD/build/sim/scan_eco2
+step eco2_reset_four_state build/sim/xreset_eco2 make -C tests/xreset rtl netlist $ECO2_NETLISTS "$ECO2_RTL" \
+  SIM_BUILD=$PWD/build/sim/xreset_eco2
+step eco2_ir_sum "" make check-ir-sum $ECO2_LEVELS
+step eco2_current build/checks_eco2/current make check-current $ECO2_LEVELS
+step eco2_top_floorplan build/checks_eco2/top_floorplan make check-top-floorplan TOP_FLOORPLAN_DB=$ECO2_TOP/final.odb \
+  CHECKS=build/checks_eco2
+
+# Hand-off views of the kit-update and functional ECO levels
 step handoff build/handoff make handoff
 
 # Bad inputs that the own checks must catch
@@ -220,6 +296,7 @@ step faults "build/flat/fault build/checks/power_sources build/checks/ir_sum_fau
 step scan_faults "build/sim/scan/fault_broken build/sim/scan/fault_scan_enable build/sim/scan/fault_shift_rate" make -C tests/scan fault
 step reset_faults "build/sim/xreset/fault_register build/sim/xreset/fault_unconnected" make -C tests/xreset fault
 step eco_faults "build/eco_checks/fault build/kit/scratch/fault build/kit/scratch/derive_fault build/checks/handoff_fault" make check-eco-fault kit-check-fault kit-derive-fault handoff-check-fault
+step eco2_faults build/eco2_checks/fault make check-eco2-fault
 
 if [ ${#failures[@]} -gt 0 ]; then
   echo "signoff: failed: ${failures[*]}"
