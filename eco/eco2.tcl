@@ -13,6 +13,12 @@ set start_time [clock seconds]
 set eco_setup_options {}
 set eco_rounds 3
 
+# Hold repair mends misses alone. With a positive margin the resizer also pads
+# about 50 endpoints of the new logic that meet hold by more than the start
+# layout's worst (+0.084 ns), and every buffer counts against the change
+# budget. The rounds still stop only above the hold floor.
+set eco_hold_margin -0.001
+
 # Read the kit-update layout at both repair corners
 read_db $start_dir/final.odb
 read_repair_corners
@@ -123,6 +129,12 @@ set places [cell_places]
 set pins [net_pins]
 global_route -start_incremental
 
+# Name of an instance as the database holds it, with its brackets escaped as
+# the netlist reader leaves them, so that DEF and Verilog write it alike
+proc db_name {name} {
+  string map {[ \\[ ] \\]} $name
+}
+
 # Create the new cells of the patch
 set unit [dict get $patch unit]
 set created {}
@@ -136,7 +148,7 @@ dict for {name cell} [dict get $patch cells] {
   if {$master eq "NULL"} {
     error "eco2: no master [dict get $cell master]"
   }
-  set inst [odb::dbInst_create $block $master $inst_name]
+  set inst [odb::dbInst_create $block $master [db_name $inst_name]]
   if {$inst eq "NULL"} {
     error "eco2: cannot create $inst_name"
   }
@@ -149,7 +161,10 @@ foreach register [dict get $patch registers] {
   if {[dict exists $scan_twin $master_name]} {
     set master_name [dict get $scan_twin $master_name]
   }
-  set inst [odb::dbInst_create $block [$db findMaster $master_name] $name]
+  set inst [odb::dbInst_create $block [$db findMaster $master_name] [db_name $name]]
+  if {$inst eq "NULL"} {
+    error "eco2: cannot create $name"
+  }
   lappend new_registers $inst $register
 }
 puts "eco2: created [dict size $created] cells and [expr {[llength $new_registers] / 2}] registers"
@@ -324,7 +339,8 @@ foreach inst $new_insts {
 puts "eco2: placed [llength $new_insts] new cells, $unplaced of them beside the first new register's neighbour"
 
 # Clock each new register from the leaf net of the nearest frozen register on
-# the same clock, behind the same clock gate where the patch names one, and
+# the same clock whose leaf has room, behind the same clock gate where the
+# patch names one, and
 # thread the new registers into the scan chain after the first one's neighbour.
 # The flop or port that followed that neighbour follows the last of them.
 proc nearest_like {inst register} {
@@ -334,6 +350,11 @@ proc nearest_like {inst register} {
   foreach name [dict get $register clock like] {
     set other [$::block findInst $name]
     if {$other eq "NULL"} {
+      continue
+    }
+    # Keep each leaf of the tree within the library's fanout of eight
+    set leaf [[$other findITerm CLK] getNet]
+    if {[llength [$leaf getITerms]] > 8} {
       continue
     }
     lassign [$other getLocation] other_x other_y

@@ -552,7 +552,7 @@ def main():
     # A register of the frozen layout on each clock, for the new ones to share
     gated_register = {}
     free_register = []
-    for name in sorted(old_registers):
+    for name in sorted(name for name in old.instances if old.kind(name) == "seq"):
         source = clock_of(old, name)
         if source[0] == "gate":
             gated_register.setdefault(source[1], []).append(name)

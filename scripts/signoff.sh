@@ -275,6 +275,7 @@ ECO2_FLAT="FLAT=build/flat_eco2 FLAT_ENGINE_NETLIST=$ECO2_ENGINE/final.v FLAT_EN
   FLAT_TOP_SPEF_fast=$ECO2_TOP_SIGNOFF/parasitics/fast_1p32V_m40C.spef"
 ECO2_NETLISTS="ENGINE_NETLIST=$PWD/$ECO2_ENGINE/final.v TOP_NETLIST=$PWD/$ECO2_TOP/final.v"
 ECO2_RTL="DESIGN_FILES=$(python3 -c 'import json; print(" ".join(json.load(open("designs/hinterland_t1_eco2.json"))["files"]))')"
+step eco2_equivalence build/flow/t1_engine_eco2/equivalence make eco2-equivalence
 step eco2_changes_engine build/eco2_checks/t1_engine make check-eco2 ECO_LEVEL=t1_engine
 step eco2_changes_top build/eco2_checks/hinterland_t1 make check-eco2 ECO_LEVEL=hinterland_t1
 step eco2_power_sources "" make check-power-sources POWER_SOURCES_CONFIG=signoff/hinterland_t1_eco2.toml
