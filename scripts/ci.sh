@@ -56,11 +56,11 @@ step signoff_engine_function signoff run signoff/t1_engine.toml --only lock,desi
 step signoff_top_function signoff run signoff/hinterland_t1.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff/hinterland_t1
 
 # Functional ECO: the patch applies to a copy, the MQ lane's unit tests on it,
-# and sign-off of its sources and bench
+# and sign-off of its sources and bench, which reads the derived kit's Liberty
 # The top's own RTL is unchanged and the engine's run already takes the bench
 # through the patched RTL, so only the engine's run is here. make signoff
 # runs both.
-step eco2_sources make eco2-src
+step eco2_sources make eco2-src kit
 step eco2_mq_lane make -C build/eco2/src/tests/unit/mq_lane all
 step signoff_engine_eco2_function signoff run signoff/t1_engine_eco2.toml --only lock,design,bench,coverage,mutants \
   --out build/ci/signoff/t1_engine_eco2
