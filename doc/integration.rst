@@ -224,7 +224,8 @@ stage of each synchronizer is on one of six chains.
 chain   clock     flops                                                     length
 ======= ========= ========================================================= ==================
 0 to 3  core_clk  chain c of ``u_engine0``, then of ``u_engine1``,          9,112 (chain 3:
-                  ``u_engine2`` and ``u_engine3``                           9,100)
+                  ``u_engine2`` and ``u_engine3``                           9,100; 9,284 in
+                                                                            release 1.1)
 4       core_clk  the top's own ``core_clk`` flops                          2,792
 5       hclk      the top's own ``hclk`` flops                              87
 ======= ========= ========================================================= ==================
@@ -284,6 +285,34 @@ constraints on the routed block with its extracted wires. Every budget in them i
 number, and they name objects of the netlist only. Read them with the level's netlist and
 SPEF, and for the top with the engine's models or netlist. They source no file and hold
 no variable, expression or procedure.
+
+Views of release 1.1
+--------------------
+
+``make handoff`` also writes the views of the functional ECO levels in
+``build/handoff/t1_engine_eco2`` and ``build/handoff/hinterland_t1_eco2``, in the same
+files, and reads them back with the rest. Release 1.1 is not signed off yet (see the
+README's *Release 1.1, in progress*), so take these views for trials only. Against the
+kit-update levels of release 1.0.1 they change as follows:
+
+================= ============================================================================
+view              what changes
+================= ============================================================================
+engine LEF        nothing: the engine's abstract is the same file, byte for byte (run 30),
+                  with the same pins, pin order, outline, straps and blocked layers
+engine Liberty    the timing values of the changed paths; the pins and their constraints
+                  stay
+engine netlist    the MQ decoder's new logic, 46 new registers and their scan chain places
+engine GDS, SPEF  the new cells and their wires inside the engine
+top views         the top's own cells and wires stay as they are; its Liberty, netlist and
+                  GDS change with the engines inside it
+================= ============================================================================
+
+The engine keeps its placement in the top, its pins and its port budgets, so a chip that
+uses release 1.0.1 takes release 1.1 by its new engine views and GDS, without a change
+of floorplan or routing. In each engine the 46 new registers join one chain, behind a
+register of the decoder, so that chain of the top grows by 184 flops over the four
+engines and the tester's lengths change (*Scan and test mode*).
 
 Building and checking the views
 -------------------------------

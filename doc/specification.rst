@@ -824,8 +824,8 @@ The bench of release 1.1, in the patched copy of *Functional ECO*, adds the run
 ``carry``: twelve records, six of them with damaged MQ segments whose carries reach the
 MQ lane of every engine while the other engines decode, sent at full rate and again with
 gaps and back-pressure. Its sign-off configurations list it in place of ``stream
-+case=corners +control=81``, since sign-off takes twelve runs at most, and the corner
-cases still run on all engines in ``corners``.
++case=corners +control=81``, since sign-off takes twelve runs at most. The corner cases
+still run on engine 1 in ``corners``, but not on engine 3 alone.
 
 The counters' release is checked at the end of the reset_ahb run. The bench holds one
 skipped beat on ``cf_``, releases ``hresetn`` and takes the beat at the last ``core_clk``

@@ -140,3 +140,20 @@ fillers (302,399 um2), 26.1% of the core outside the engines.
 Run 19, a release ``make signoff`` on a fresh clone of 8c7c5b0, was cut off before its end
 when its machine was shut down, and its logs went with the machine. Nothing of it is
 used: run 20 repeated it from the start.
+
+The functional ECO of release 1.1 (run record *Functional ECO of the carry, first runs*)
+starts from the kit-update engine of run 20. Its rows give the ECO's own routed slack over
+both corners on the derived extraction, and the standard cells changed against the start
+layout.
+
+==== ======================================= =========== ========== ======================= ==================
+run  stage reached                           WNS         hold       changed cells           record
+==== ======================================= =========== ========== ======================= ==================
+21   routed ECO, sizing only                 -1.773 ns   +0.104 ns  795 (1.70%)              functional_eco
+22   routed ECO, buffering                   -0.596 ns   +0.104 ns  1,499 (3.20%)            functional_eco
+23   routed ECO, sign-off frozen and equiv   -0.015 ns   +0.104 ns  1,682 (3.59%)            functional_eco
+24   routed ECO, start cells held            -0.228 ns   +0.104 ns  1,200 (2.56%)            functional_eco
+25   routed ECO, carried values in branches  -2.556 ns   +0.104 ns  1,205 (2.57%)            functional_eco
+26   routed ECO, prefix carry, cells locked  +0.094 ns   +0.104 ns  975 (2.08%)             functional_eco
+27   run 26 with 0.05 ns setup margin        -0.056 ns   +0.104 ns  946 (2.02%)             functional_eco
+==== ======================================= =========== ========== ======================= ==================

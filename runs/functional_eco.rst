@@ -1,0 +1,202 @@
+=======================================
+Functional ECO of the carry, first runs
+=======================================
+
+Release 1.1 fixes the MQ decoder's carry in damaged and carry-holding segments, as the
+specification's *MQ decoder* describes, as a functional ECO on the kit-update engine's
+routed database (``t1_engine_eco`` of run 20, commit 8c7c5b0). These runs built the
+ECO's flow and tried several forms of the RTL change and of the repair on it. None of them is signed
+off, and the ECO levels ``t1_engine_eco2`` and ``hinterland_t1_eco2`` are not yet
+released.
+
+Flow
+====
+
+``make eco2-src`` applies ``eco/eco2.patch`` to a copy of the RTL, bench, tests and model
+in ``build/eco2/src``, and ``make eco2-synth`` synthesizes the patched engine with the
+frozen settings. ``eco/functional_patch.py`` compares the registers of the changed unit
+(``u_mq_lane.u_decoder``) between the start layout's netlist and the patched synthesis by
+random simulation over 8,192 patterns, with each register's data counted only where its
+clock gate opens, and proves with z3 every register that simulation finds unchanged and
+every net of the start layout that it would reuse. The registers whose next state the
+change alters are named in ``eco/eco2.mk`` (``chunk`` and ``code_high``) besides those that
+simulation finds. For each changed register it copies the cone of the patched netlist back
+to the first net that the start layout already holds. New registers take a clock gate of
+the start layout with the same enable where one exists, or the free clock with a hold
+multiplexer. ``eco/eco2.tcl`` applies the patch to the routed database, removes the logic
+that then drives nothing, places the new cells at the middle of their connections, gives
+each new register the leaf clock net and scan enable of the nearest register on the same
+clock whose leaf has room, threads the new registers into the scan chain behind a
+neighbour, and locks every start cell in place and out of repair. It then repairs,
+legalizes and routes the new logic as the kit-update ECO does, in up to three rounds,
+the first on the placement's estimate of the new wires. In run 23 the proof rejected 22
+of the 89 nets that simulation first matched, and one more of 21 in a second round:
+functions that differ only on rare inputs, such as a 0xFF followed by 0x80 to 0x8F, look
+equal over random patterns.
+
+Runs
+====
+
+Each run started from the kit-update engine of run 20. Slack is the ECO's own, over both
+corners, on the derived extraction scaled as sign-off scales it. Changes count standard
+cells against the start layout without fill cells, of 46,818, as ``make check-eco2``
+counts them. Before the change the
+start layout read +0.120 ns setup and +0.084 ns hold on the same extraction.
+
+===== ===================================== ========= ========= ======= ===== ======= ======= ===== =======
+run   RTL change and repair                 patch     setup     hold    added removed resized moved share
+===== ===================================== ========= ========= ======= ===== ======= ======= ===== =======
+21    mark queue, carry added after the     349 + 40  -1.773 ns +0.104  640   102     53      0     1.70%
+      plain next value; sizing, 2 rounds
+22    carry formed in each branch;          364 + 40  -0.596 ns +0.104  1,087 103     309     0     3.20%
+      buffers, 3 rounds
+23    oldest mark's depth in a register     395 + 46  -0.015 ns +0.104  1,113 103     466     0     3.59%
+24    run 23, start cells held out of       395 + 46  -0.228 ns +0.104  1,095 103     0       2     2.56%
+      repair, first round sizing only
+25    carried values beside the plain one   539 + 46  -2.556 ns +0.104  1,077 102     0       26    2.57%
+26    run 24 with a four-level prefix for   382 + 46  +0.094 ns +0.104  874   101     0       0     2.08%
+      the carry, start cells locked, first
+      round on the placement's estimate
+27    run 26 with a setup margin of 0.05 ns 382 + 46  -0.056 ns +0.104  845   101     0       0     2.02%
+28    run 26 built by make                  382 + 46  +0.094 ns +0.104  874   101     0       0     2.08%
+29    new names escaped, clock leaves kept  382 + 46  +0.100 ns +0.104  842   101     0       0     2.01%
+      within a fanout of eight
+30    hold repair for misses only           382 + 46  +0.098 ns +0.084  793   101     0       0     1.91%
+===== ===================================== ========= ========= ======= ===== ======= ======= ===== =======
+
+The patch column gives new cells and new registers. Run 21's worst path ran from the step
+registers through the branch compare into the carry's shift amount, its decode and a
+16-bit ripple after the code register's plain next value (10.1 ns of arrival against
+8.3 ns required). Run 22 formed each branch's addend from the step registers and the
+mark alone, which left the path through the oldest mark's depth, read from the queue by
+its pointer and computed from the bit count and the stream count. Run 23 keeps that
+depth in a register, and its worst path ran through the reused plain next value (4.05 ns)
+and the synthesized ripple of the addition, where repair had put 544 buffers and resized
+466 start cells, which then moved. Run 24 held every start cell out of repair. Run 25
+formed the carried values of both branches from registers, but copied a second LPS
+shifter with them, and missed by 2.5 ns. Run 26 writes the addition as a prefix of four
+levels, which synthesis still builds 13 levels deep from the plain value, locks every
+start cell in place through the ECO, and repairs the first round on the placement's
+estimate: it meets timing, and changes 2.08% of the engine. Run 28 is the same ECO built by
+``make eco2``. Sign-off read run 28's new registers under names that the database did not
+hold (unescaped brackets), and so 128 nets with partial extraction, and one clock leaf
+with 40 sinks against a fanout of eight: run 29 names them as the netlist reader does and
+keeps every leaf within its fanout. In run 29 the resizer padded 49 endpoints of the new
+logic for hold, none of them missing it; run 30 repairs hold misses alone, and its worst
+hold is the start layout's own (+0.084 ns).
+
+Tests of the change
+===================
+
+The new cases run on the patched copy, and each of them was also run on the released RTL,
+where it fails. The unit targets are those of the MQ lane's unit tests; the top bench's run
+is ``+test=carry`` of the patched bench.
+
+=================== ================================================ ================= ===============
+case                size                                             released RTL      patched RTL
+=================== ================================================ ================= ===============
+``lane_carry``      one damaged block, 363 MQ symbols                fails, 2 of 2     passes
+                                                                     passes
+``lane_damaged``    seed 11, 1,500 blocks, 6,144 damaged segments,   fails, 1,459 of   passes
+                    417,222 symbols compared one by one              6,821 passes
+``lane_damaged_``   seed 12, 15,000 blocks, 61,384 damaged           not run           passes
+``long``            segments, 4,122,031 symbols
+``decoder_damaged`` seed 7, 3,000 segments, 450,369 symbols          fails, 1,099      passes
+                                                                     segments
+``review_cases``    the ten cases of the design review, twice        fails, 53 symbols passes
+``+test=carry``     12 records, six damaged, every engine, sent      fails, all six    passes
+                    twice (full rate, then gaps and back-pressure)   damaged records
+=================== ================================================ ================= ===============
+
+Lines of the runs on the released RTL:
+
+.. code-block:: text
+
+   lane_carry:    block 0 pass 0 stripe 1 word 1: 0000033001330030, expected 0110033001330030
+   lane_damaged:  block 4 pass 1 symbol 154 of 226: decision 0 (Qe 3001, MPS 1), expected decision 1
+                  block 4 pass 1 segment, 8 bytes: ff 23 ff 87 ff 7f ff 89
+                  5362 passed, 1459 failed / FAIL: mq lane
+   decoder:       segment 0 symbol 57 (Qe 0085, MPS 1): decision 0, expected 1
+                  segment 0, 8 bytes: 03 0f e7 1e ff 7f ff 8b
+                  434590 passed, 15779 failed / FAIL: mq decoder
+   review_cases:  segment 8 symbol 55 (Qe 3801, MPS 1): decision 0, expected 1
+                  segment 8, 9 bytes: 40 ff 7f ff 7f ff 80 ff 8f
+                  939 passed, 53 failed / FAIL: mq decoder
+   top carry:     ERROR at 128114.0 ns: carry beat 4096: got tag b004 ... data 0000000000000000,
+                  expected tag b004 ... data 0000fff3000f0000
+                  BENCH FAIL: 4 errors in test carry
+
+The released decoder also fails where a single carry meets a decision at a code register
+of Qe - 1, which the damaged generators steer to: with the carries removed, or with single
+carries that are not steered there, it passes.
+
+Equivalence
+===========
+
+``make eco2-equivalence`` proves run 30's netlist equal to the patched synthesis from reset
+(the equivalence checker in its reset mode, 131 s), finds a fault planted in a copy of that
+netlist (not equivalent, 90 s), and proves the patched synthesis equal to the patched RTL
+(16 s).
+
+Sign-off's ``equiv`` compares register next states from matching start states, and on run
+23's and run 28's layouts it failed on 2 of 9,150 registers, ``u_mq_lane.step_mps`` and
+``u_mq_lane.step_qe[15]``, and noted six registers of the layout without a partner in the
+patched synthesis (``u_mq_lane.l_above_sig`` and ``u_mq_lane.plan_c[0]`` to ``[4]``, which
+that synthesis drops as unread). Those lane registers sit outside the change. The lane
+reads its context tables with a five-bit number over 19 contexts, and the two syntheses
+fill the RTL's values past the end differently. A counterexample from z3 holds context
+number 31 in row 3 of ``plan_c``, which no state reached from reset holds. The layout
+keeps the frozen synthesis's fill. Rebuilding the two registers from the patched
+synthesis, with the lane as the patch's unit, takes 552 new cells against 382, past the
+change budget. Keeping every register of the frozen synthesis in the patched one
+(``set_register_policy -also``) kept the six, but dropped 1,511 of the 1,587 clock gates
+and still left ``rows_present[0]`` and ``step_qe[0]`` to ``[1]`` differing, so it was not
+kept.
+
+Sign-off and own checks of run 30
+=================================
+
+Sign-off of ``t1_engine_eco2`` on run 30 (without the release bars): 29 checks passed,
+among them slack (setup +0.156 ns, hold +0.085 ns), electrical, parasitics, frozen (the
+101 removed cells and the new registers listed), rtl, gatesim, drc, lvs, ir, power,
+coverage and mutants (28 of 30 and 15 of 20). ``equiv`` failed as above, and ``record``
+found no row of the level in ``runs/signoff.csv``. With the pending list it reads the
+equivalence as open.
+
+Sign-off of ``hinterland_t1_eco2`` passed every check that it ran but two: ``frozen`` could
+not run, because the top's final layout is the kit-update top's ("frozen.start is the
+final layout itself"), and ``record``.
+
+=============================== ==================================================
+own check on the new pair       result on run 30
+=============================== ==================================================
+``check-eco2``, engine          894 of 46,818 standard cells changed (1.910%), 101
+                                removed as listed, none moved, no banned cell, SRAMs
+                                and pins fixed: PASS
+``check-eco2``, top             0 changed: PASS
+``check-eco2-fault``            every bad copy caught: PASS
+``eco2-equivalence``            equal from reset, the planted fault found, the patched
+                                synthesis equal to the patched RTL: PASS
+scan shift                      six chains, chain 3 of 9,284 flops (9,100 before),
+                                0 errors: PASS
+four-state reset                RTL and netlists: PASS
+flat timing                     func slow +0.162 ns, hold +0.070 ns (func fast): PASS
+power sources, top floorplan    PASS
+=============================== ==================================================
+
+The IR sum, the supply currents and the strict antenna deck on the new top ran after
+this record's figures were taken (see below).
+
+Left open
+=========
+
+* Sign-off's ``equiv`` on the engine, as above, listed in ``signoff/pending``.
+* The top's ``frozen`` cannot run on a layout equal to its start; ``make check-eco2``
+  stands in, and the pending list gives it as a fault of the check.
+* ``runs/signoff.csv`` holds no row of the new levels. A release ``make signoff`` on a
+  fresh clone, which records them and signs off all six levels, has not been run.
+* Mutants 5, 95, 105 and 108 of the new engine's draw survive in modules that the change
+  leaves alone (pass sequencer, drain, MQ lane's load, writer); they are not yet analyzed
+  or given better tests. The draw holds three mutants of the changed decoder, and the
+  bench catches all three (mutant 20 in its ``carry`` run).
+* The change budget holds 43 cells (936 allowed, 894 used).
