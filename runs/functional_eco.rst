@@ -163,9 +163,9 @@ coverage and mutants (28 of 30 and 15 of 20). ``equiv`` failed as above, and ``r
 found no row of the level in ``runs/signoff.csv``. With the pending list it reads the
 equivalence as open.
 
-Sign-off of ``hinterland_t1_eco2`` passed every check that it ran but two: ``frozen`` could
-not run, because the top's final layout is the kit-update top's ("frozen.start is the
-final layout itself"), and ``record``.
+Sign-off of ``hinterland_t1_eco2`` read setup +0.243 ns and hold +0.070 ns. Its ``frozen``
+could not run, because the top's final layout is the kit-update top's ("frozen.start is
+the final layout itself").
 
 =============================== ==================================================
 own check on the new pair       result on run 30
@@ -184,8 +184,18 @@ flat timing                     func slow +0.162 ns, hold +0.070 ns (func fast):
 power sources, top floorplan    PASS
 =============================== ==================================================
 
-The IR sum, the supply currents and the strict antenna deck on the new top ran after
-this record's figures were taken (see below).
+Sign-off of the top ended with 29 checks passed, mutants 27 of 30 and 19 of 20 among
+them, and three not passed: ``frozen`` and ``record`` as above, and ``levels``, which
+reads the engine's report of run 30 as not passed while its equivalence is open.
+
+=============================== ==================================================
+own check on the new pair       result on run 30
+=============================== ==================================================
+IR drop, engine and top added   VDD 0.502%, VSS 0.488% of 1.2 V: PASS
+supply currents                 worst 0.769 of the DC limit, top Via2 to Via4 at a
+                                west-edge VDD stack: PASS
+strict antenna deck, new top    started after this record (about half an hour)
+=============================== ==================================================
 
 Left open
 =========
