@@ -404,6 +404,31 @@ Known limits
   no marker on the frozen top or on the ECO top in run 20.
 * Every gate-level simulation (sign-off's, the scan shift and the four-state run) ran
   without delays.
-* The MQ lane decodes a carry through the bytes 0xFF, 0x7F, 0xFF, 0x80 of a damaged
-  segment differently from the standard decoder, and blocks of 64x8 samples or fewer
-  reach 0.8383 coefficients a cycle.
+* The MQ lane of release 1.0.1 decodes some carries after 0xFF differently from the
+  standard decoder: a chain through the bytes 0xFF, 0x7F, 0xFF, 0x80 of a damaged segment,
+  and a carry that enters the code register early where a decision then meets a code
+  register of Qe - 1. Its unit case ``lane_carry`` fails and stays listed as a miss.
+  The functional ECO of release 1.1, not yet signed off, fixes it (*Specification*, "MQ
+  decoder").
+* The engine's hold at the fast corner is +0.035 ns (bank 1's SRAM ``A_DIN[6]``), below
+  the 0.05 ns that the flow's repair aims at. Its new layout gave up 0.024 ns of it.
+* The tops' power rows of ``runs/signoff.csv`` keep run 16's figures, because the top's
+  power check run alone counts no engine. Run 20 read 130.1 mW against 132.4 mW recorded
+  and 131.7 mW against 133.9 mW, 1.7% under each, where the release bars allow 2%.
+* The top's worst supply current is 0.757 (frozen) and 0.767 (ECO) of the DC limit, on
+  a VDD via stack at the west edge, where run 16 read 0.621. It passes. The rows there
+  hold six of the ``core_clk`` tree's sg13g2_buf_8 within 40 um of the stack; the layout
+  was not compared with run 16's.
+* A stop of ``make signoff`` ends every process under it. In run 20 at least one process
+  outlived the terminate by half a minute and was killed, and the run does not log which.
+  A tool that sign-off starts while it is being stopped can outlive it by up to a minute,
+  and a run killed outright leaves its processes running.
+* The raw lanes take one column in every cycle of a run with every input ready, but each
+  stripe costs 10 cycles outside its run, so a 64x64 pass takes 0.8641 columns a cycle.
+  Over the workload they take 0.4862 columns a busy cycle, and 42% of their busy cycles
+  wait for a stripe that an earlier pass still holds (*Specification*, "Raw lane rate").
+  The MQ lane sets the pace, so the throughput goal is met, but blocks of 64x8 samples or
+  fewer reach 0.8383 coefficients a cycle.
+* Engine mutants 4, 12, 98, 100, 104, 107 and 110 and top mutants 9, 21, 28 and 107
+  survive. The specification's section *Verification* gives the reason for each. Mutant
+  110 can change a beat, but no case reaches it.
