@@ -194,7 +194,7 @@ own check on the new pair       result on run 30
 IR drop, engine and top added   VDD 0.502%, VSS 0.488% of 1.2 V: PASS
 supply currents                 worst 0.769 of the DC limit, top Via2 to Via4 at a
                                 west-edge VDD stack: PASS
-strict antenna deck, new top    started after this record (about half an hour)
+strict antenna deck, new top    no marker in 31 rules (1,106 s): PASS
 =============================== ==================================================
 
 Left open
