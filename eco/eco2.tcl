@@ -442,6 +442,20 @@ foreach inst [$block getInsts] {
 }
 puts "eco2: [expr {[llength $held] / 3}] cells of the start layout held out of repair"
 
+# Legalize the new cells before the first repair
+# The decoder's rows are nearly full, so legalizing moves some new cells by
+# over 100 um from the middle of their pins. The first round then sizes them
+# where they will stand, not where the wires would be short.
+detailed_placement
+check_placement -verbose
+set moved 0
+foreach inst $new_insts {
+  if {[$inst getPlacementStatus] ne "LOCKED"} {
+    incr moved
+  }
+}
+puts "eco2: legalized $moved new cells before repair"
+
 # Repair on the derived kit, place and route the changes
 # The new nets have no extraction yet, so the first round repairs on the
 # placement's estimate of every net, and the later rounds on a fresh
