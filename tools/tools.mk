@@ -99,3 +99,14 @@ define run_engine_equivalence
 	$(call run_equivalence_fault,stitched_fault,tools/eqcheck_stitch.yaml,$(1),$(3))
 	$(call run_equivalence,synthesized,tools/eqcheck_engine.yaml,$(EQ_DIR)/reference/reference.v,$(1),$(2))
 endef
+
+# Prove the functional ECO's engine: patched synthesized netlist, its hints,
+# layout netlist
+# The layout is compared with the patched synthesis from reset, with a planted
+# fault that must be found, and the patched synthesis with the patched RTL.
+define run_eco2_equivalence
+	$(call equivalence_reference)
+	$(call run_equivalence,layout,tools/eqcheck_eco2.yaml,$(1),$(3))
+	$(call run_equivalence_fault,layout_fault,tools/eqcheck_eco2.yaml,$(1),$(3))
+	$(call run_equivalence,synthesized,tools/eqcheck_engine.yaml,$(EQ_DIR)/reference/reference.v,$(1),$(2))
+endef
