@@ -135,16 +135,10 @@ eco2-top-image: $(ECO2_ENGINE)/t1_engine.png $(ECO2_TOP)/hinterland_t1.png
 
 eco2: eco2-engine eco2-engine-handoff eco2-top eco2-top-gds
 
-# Equivalence: the engine ECO's netlist against the patched synthesis, from
-# reset, with a planted fault that must be found, and the patched synthesis
-# against the patched RTL
-# The two syntheses fill the RTL's reads past the end of the lane's context
-# tables differently, and the layout keeps the frozen synthesis's fill, so
-# the netlists agree from reset and not from every start state.
+# Equivalence of the engine ECO
+# Sign-off's own comparison pairs the registers and starts from any state,
+# and this proof from reset stands beside it.
 eco2-equivalence: EQ_DIR = $(ECO2_ENGINE)/equivalence
 eco2-equivalence: DESIGN_FILE_t1_engine := designs/t1_engine_eco2.json
 eco2-equivalence: $(ECO2_ENGINE)/final.odb
-	$(call equivalence_reference)
-	$(call run_equivalence,layout,tools/eqcheck_eco2.yaml,$(ECO2_ENGINE)/synth/netlist.v,$(ECO2_ENGINE)/final.v)
-	$(call run_equivalence_fault,layout_fault,tools/eqcheck_eco2.yaml,$(ECO2_ENGINE)/synth/netlist.v,$(ECO2_ENGINE)/final.v)
-	$(call run_equivalence,synthesized,tools/eqcheck_engine.yaml,$(EQ_DIR)/reference/reference.v,$(ECO2_ENGINE)/synth/netlist.v,$(ECO2_ENGINE)/synth/hints)
+	$(call run_eco2_equivalence,$(ECO2_ENGINE)/synth/netlist.v,$(ECO2_ENGINE)/synth/hints,$(ECO2_ENGINE)/final.v)
