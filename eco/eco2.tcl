@@ -504,6 +504,58 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   }
 }
 close $rounds
+
+# Size up leaf buffers that drive new registers with a slow clock edge
+# A leaf near the decoder has no room, so a new register may take a leaf
+# whose buffer stands 100 to 300 um away. Sign-off limits the clock slew to
+# 150 ps at the typical corner, which this session does not load. On run
+# 32's layout the clock pins' slew at the slow corner was 1.63 times that at
+# the typical one (0.287 against 0.176 ns at the worst leaf, 0.201 against
+# 0.123 ns at the next), so a new register's clock pin over 0.24 ns at the
+# slow corner has its leaf buffer sized up one step, and the changed nets
+# are routed again.
+set clock_slew_slow 0.24
+set clock_pins {}
+foreach pin [get_pins -hierarchical */CLK] {
+  dict set clock_pins [get_full_name $pin] $pin
+}
+set slow_leaves {}
+foreach {inst register} $new_registers {
+  set pin [dict get $clock_pins "[string map {\\ {}} [$inst getName]]/CLK"]
+  set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  set driver [[[[$inst findITerm CLK] getNet] getFirstOutput] getInst]
+  if {$slew > $clock_slew_slow && ![dict exists $slow_leaves $driver]} {
+    dict set slow_leaves $driver $slew
+    puts [format "eco2: clock slew %.3f ns at [$inst getName], from [$driver getName]" $slew]
+  }
+}
+if {[dict size $slow_leaves]} {
+  remove_fillers
+  set places [cell_places]
+  set pins [net_pins]
+  dict for {driver slew} $slow_leaves {
+    set master [[$driver getMaster] getName]
+    if {![regexp {^sg13g2_buf_(\d+)$} $master -> size]} {
+      error "eco2: the leaf [$driver getName] is driven by $master, not a buffer"
+    }
+    $driver setDoNotTouch 0
+    $driver swapMaster [$db findMaster sg13g2_buf_[expr {$size * 2}]]
+    $driver setDoNotTouch 1
+    $driver setPlacementStatus PLACED
+    puts "eco2: leaf buffer [$driver getName] from $master to sg13g2_buf_[expr {$size * 2}]"
+  }
+  global_route -start_incremental
+  set violations [route_changes $places $pins clock_slew]
+  filler_placement $filler_cells
+  global_connect
+  check_placement -verbose
+  read_extracted_wires $build/eco_spef/clock_slew {slow fast}
+  puts [format "eco2: leaf buffers sized, setup %.3f ns, TNS %.3f ns, hold %.3f ns over both corners, %d routing violations" \
+    [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min] $violations]
+  if {$violations > 0} {
+    error "eco2: $violations routing violations after the leaf buffers were sized"
+  }
+}
 foreach {inst touch status} $held {
   $inst setDoNotTouch $touch
   $inst setPlacementStatus $status

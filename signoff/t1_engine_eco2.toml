@@ -24,8 +24,11 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 # The cells listed first are those that the change leaves without a load,
 # as the ECO lists them in reports/removed_cells.txt of run 28 (repair
 # buffers and gates of the old carry and code register logic), and the new
-# registers of the carry marks join the decoder's clock tree.
+# registers of the carry marks join the decoder's clock tree. One leaf buffer
+# that four of them joined from far away is sized up for the clock slew
+# limit at the typical corner (run 37).
 except = [
+  "clkbuf_leaf_444_core_clk",
   "rebuffer14782",
   "rebuffer1689",
   "rebuffer4883",
@@ -132,7 +135,7 @@ except = [
   "u_mq_lane.u_decoder.chunk_marks*",
   "u_mq_lane.u_decoder.mark_*"
 ]
-reason = "the functional ECO removes the logic that its change leaves without a load and adds the carry marks' registers to the decoder's clock leaves"
+reason = "the functional ECO removes the logic that its change leaves without a load, adds the carry marks' registers to the decoder's clock leaves, and sizes up the one leaf buffer whose clock slew they raised past the limit"
 
 # Wire capacitance 10% higher on Metal1 to TopMetal1
 # Sign-off takes a project's own rules as given at each corner, so each corner
