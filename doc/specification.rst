@@ -886,9 +886,13 @@ top    21     engine 3's reset synchronizer output loses its      cannot be seen
 engine 98     raw lane 0 clears its new groups in every cycle     cannot be seen: the group summaries hold each new
               without a new sample                                sample from the same cycle on, so every skip
                                                                   decision stays the same
-top    107    engine 1's raw lane 0 takes its new groups as those cannot be seen: these groups of the current stripe
-              of the stripe above in every cycle but the          are already counted as its own, and the summaries
-              stripe's end                                        hold the stripe above's groups before it is granted
+top    107    engine 1's raw lane 0 takes its new groups as those cannot be seen: the new groups last one cycle, and
+              of the stripe above in every cycle but the          the summaries hold each new sample from the next
+              stripe's end                                        cycle on; the current stripe's groups are already
+                                                                  counted as its own; the stripe above's groups reach
+                                                                  the summaries two cycles after its last column, at
+                                                                  least two cycles before the next stripe's first
+                                                                  skip decision
 engine 100    raw lane 1 reloads its pending flag word while it   cannot be seen: a raw refinement pass writes only
               stalls                                              the refined bit, which only the MQ refinement passes
                                                                   2, 5 and 8 read, and they have left every stripe
@@ -909,6 +913,30 @@ engine 110    MQ lane takes the second queued flag word before    not reached: t
               its read returns                                    reaches a word whose read is still in flight and
                                                                   the stale entry holds other bits
 ====== ====== =================================================== ====================================================
+
+The release 1.1 levels draw their mutants from the patched copy. The draw comes from each
+expression's text, so most survivors there are those above under the same change and
+another number. At the engine they are 5 (4 above), 12, 98, 100, 105 (104 above) and 108,
+and at the top 9, 21, 28 and 108 (107 above). Engine mutant 108 makes the writer store
+entries 30 to 33 of the pass table from every pass-length word, and it cannot be seen for
+the reason of engine mutant 107: those entries are read only for a record of 31 to 34
+passes, whose last pass-length word writes them last. Engine mutant 95 is new in that draw.
+
+====== ====== =================================================== ====================================================
+level  mutant change                                              why the bench does not catch it
+====== ====== =================================================== ====================================================
+engine 95     the drain sets ``group_waiting`` at every granted   cannot be seen: the flag is read only in
+              plane-word read, not only at a group's last word    ``FRONT_FLAGS``, and the front leaves
+                                                                  ``FRONT_PLANES`` only by the grant of the group's
+                                                                  last word, which sets the flag in both versions
+====== ====== =================================================== ====================================================
+
+A k-induction proof of the drain alone, with its inputs free from reset, found its bank
+request the same under mutant 95 in every cycle. Similar proofs of the MQ lane and of a raw
+lane alone found no change of a skip decision under top mutants 28 and 108. They assume
+inputs that the engine gives, such as summaries that only grow during a pass. These proofs
+ran outside the repository and are not kept, so the reasons above stand as reasoning from
+the RTL.
 
 Floorplan
 =========
@@ -1069,6 +1097,13 @@ descriptions read that copy. The engine's ECO resynthesizes the patched RTL with
 frozen settings, brings the changed registers' cones into the kit-update engine's routed
 database, and repairs and routes only the new logic, with every start cell held in place.
 The top takes the new engine's views and changes only where its timing needs it.
+
+The patch also defines the MQ lane's reads of its context tables past entry 18, which the
+frozen RTL leaves open and no reachable state makes. Such a read returns entry
+16 + (c mod 4) for a context number c above 18, or entry 18 where c mod 4 is 3, with the
+two low bits of Qe at 1 and 0. This is what the frozen netlist reads there, so that a
+synthesis of the patched RTL agrees with the kit-update layout in every state and the
+equivalence check can pair every unchanged register.
 
 ``make check-eco2 ECO_LEVEL=t1_engine`` (or ``hinterland_t1``) compares each new layout
 with its start, the kit-update layout, by the rules of *Kit-update ECO* with these

@@ -62,6 +62,20 @@ run   RTL change and repair                 patch     setup     hold    added re
 29    new names escaped, clock leaves kept  382 + 46  +0.100 ns +0.104  842   101     0       0     2.01%
       within a fanout of eight
 30    hold repair for misses only           382 + 46  +0.098 ns +0.084  793   101     0       0     1.91%
+31    lane's reads past its context tables  382 + 46  +0.091 ns +0.083  842   101     0       0     2.01%
+      defined in the patch
+32    run 31, new cells legalized before    382 + 46  +0.112 ns +0.083  825   101     0       0     1.98%
+      the first repair
+33    run 32, legalized before the new      382 + 46  +0.083 ns +0.084  949   101     0       0     2.24%
+      registers take their clock leaves
+34    run 32, at most two new registers a   382 + 46  -0.180 ns +0.084  1,051 101     0       0     2.46%
+      leaf
+35    run 32, far new registers on a leaf   382 + 46  -0.130 ns +0.084  1,028 101     0       0     2.41%
+      buffer of their own
+36    run 32, two leaf buffers sized before 382 + 46  +0.020 ns +0.084  1,004 101     2       0     2.36%
+      repair
+37    run 32, one leaf buffer sized after   382 + 46  +0.096 ns +0.084  825   101     1       0     1.98%
+      the route
 ===== ===================================== ========= ========= ======= ===== ======= ======= ===== =======
 
 The patch column gives new cells and new registers. Run 21's worst path ran from the step
@@ -84,6 +98,34 @@ with 40 sinks against a fanout of eight: run 29 names them as the netlist reader
 keeps every leaf within its fanout. In run 29 the resizer padded 49 endpoints of the new
 logic for hold, none of them missing it; run 30 repairs hold misses alone, and its worst
 hold is the start layout's own (+0.084 ns).
+
+Run 31 takes the patch that defines the lane's reads past its context tables (see
+*Equivalence* below). The patched synthesis then differs from run 30's in its structure,
+and the patch reuses 92 frozen nets against 107. Its first round sized the new cells at
+the middle of their pins, 0.201 ns of setup by the placement's estimate, but legalizing
+them before the route moved 39 cells by up to 135 um, since the decoder's rows are nearly
+full. The routed slack was -0.386 ns, and the second round inserted 212 buffers to mend it.
+It changed 943 cells, seven over the budget. Run 32 legalizes the new cells before the
+first repair, so that the repair sizes them where they stand. Its first round routed at
+-0.303 ns, and three rounds closed at +0.112 ns with 926 cells changed (1.978%).
+
+Sign-off of run 32 failed one check, ``clocks``: the eight registers of one clock leaf read
+175 ps of clock slew at the typical corner, against 150 ps. Four of them are new registers of
+the carry marks, 180 to 300 um from the leaf's buffer (a ``sg13g2_buf_2``). The leaves
+near the decoder were full, so each new register had taken the nearest leaf with room,
+and 37 of the 46 stand more than 60 um from their leaf's buffer. Only that leaf, with
+four of them, passed the limit. The next worst register clock pin read 141 ps. Runs 33 to 36 tried to
+keep the new registers near their buffers: legalizing them before they take their
+leaves, spreading them two to a leaf, giving the far ones a buffer of their own on the
+leaf's parent net, and sizing up the two leaf buffers with three or more far registers
+before repair. Each moved the new registers' clock arrival, and the repair needed 124 to 226
+more cells than run 32 to mend the code register's paths, past the budget. Run 37 keeps
+run 32's layout and, after the last round, sizes up each leaf buffer whose new sinks read
+more than 0.24 ns of slew at the slow corner, then routes its two nets again. That limit is the
+typical corner's 150 ps times 1.63, the ratio of the slow to the typical slew that run
+32's clock pins showed. Only the one buffer changes, to ``sg13g2_buf_4``. Its sinks read
+124 ps at the typical corner, and the ECO's slack moves from +0.112 ns to +0.096 ns.
+Sign-off's ``frozen`` check lists that buffer with the removed cells.
 
 Tests of the change
 ===================
@@ -133,25 +175,27 @@ carries that are not steered there, it passes.
 Equivalence
 ===========
 
-``make eco2-equivalence`` proves run 30's netlist equal to the patched synthesis from reset
-(the equivalence checker in its reset mode, 131 s), finds a fault planted in a copy of that
-netlist (not equivalent, 90 s), and proves the patched synthesis equal to the patched RTL
-(16 s).
+Sign-off's ``equiv`` pairs the registers of the layout and of the patched synthesis by
+name and compares their next states from any state. On the layouts of runs 23 to 30 it
+failed on 2 of 9,150 registers, ``u_mq_lane.step_mps`` and ``u_mq_lane.step_qe[15]``,
+outside the change. The lane reads its four context tables with a five-bit number over 19
+entries, and the RTL leaves a read past entry 18 open. The frozen synthesis and the
+patched one filled those reads differently for these two bits, and the layout keeps the
+frozen fill. No state reached from reset holds such a number, so ``make eco2-equivalence``
+proved run 30's layout equal to the patched synthesis from reset (131 s).
 
-Sign-off's ``equiv`` compares register next states from matching start states, and on run
-23's and run 28's layouts it failed on 2 of 9,150 registers, ``u_mq_lane.step_mps`` and
-``u_mq_lane.step_qe[15]``, and noted six registers of the layout without a partner in the
-patched synthesis (``u_mq_lane.l_above_sig`` and ``u_mq_lane.plan_c[0]`` to ``[4]``, which
-that synthesis drops as unread). Those lane registers sit outside the change. The lane
-reads its context tables with a five-bit number over 19 contexts, and the two syntheses
-fill the RTL's values past the end differently. A counterexample from z3 holds context
-number 31 in row 3 of ``plan_c``, which no state reached from reset holds. The layout
-keeps the frozen synthesis's fill. Rebuilding the two registers from the patched
-synthesis, with the lane as the patch's unit, takes 552 new cells against 382, past the
-change budget. Keeping every register of the frozen synthesis in the patched one
-(``set_register_policy -also``) kept the six, but dropped 1,511 of the 1,587 clock gates
-and still left ``rows_present[0]`` and ``step_qe[0]`` to ``[1]`` differing, so it was not
-kept.
+The frozen fill was read off the start layout's netlist with z3. For each plan row and
+each number c from 19 to 31, the layout's next state of every step register was compared
+with its next state when the row holds an entry from 0 to 18, or with the table bit held
+at 0 or 1. Every step register reads entry 16 + (c mod 4), or entry 18 where c mod 4 is 3,
+but the two low bits of Qe, which read 1 and 0 (their value in every row of the Qe table).
+The patch now defines the reads past the end in the lane's RTL this way, so that any
+synthesis of the patched text agrees with the layout in every state. The queries were
+scratch scripts over ``eco/functional_patch.py``'s netlist reader and prover, and are not
+kept; sign-off's ``equiv`` is what confirms the result. It passes on run 32's layout,
+and ``make eco2-equivalence`` proves the layout equal to the patched synthesis from reset
+(14 s), finds the planted fault (106 s) and proves the patched synthesis equal to the
+patched RTL (14 s).
 
 Sign-off and own checks of run 30
 =================================
