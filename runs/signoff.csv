@@ -10,9 +10,9 @@ hinterland_t1,hold_slack_ns,0.070143
 hinterland_t1,max_delays_ns,14
 hinterland_t1,multicycles,12
 hinterland_t1,period_ns,7.407
-hinterland_t1,power_mw,132.434
+hinterland_t1,power_mw,130.15
 hinterland_t1,setup_slack_ns,0.204079
-hinterland_t1,synth_cells,6224
+hinterland_t1,synth_cells,6233
 hinterland_t1,timed_endpoints,12834
 hinterland_t1,wire_length_um,1.97025e+06
 hinterland_t1_eco,bench_coefficients_per_cycle,1.0499
@@ -26,11 +26,27 @@ hinterland_t1_eco,hold_slack_ns,0.070282
 hinterland_t1_eco,max_delays_ns,14
 hinterland_t1_eco,multicycles,12
 hinterland_t1_eco,period_ns,7.407
-hinterland_t1_eco,power_mw,133.926
+hinterland_t1_eco,power_mw,131.653
 hinterland_t1_eco,setup_slack_ns,0.243476
-hinterland_t1_eco,synth_cells,6224
+hinterland_t1_eco,synth_cells,6233
 hinterland_t1_eco,timed_endpoints,12834
 hinterland_t1_eco,wire_length_um,1.97106e+06
+hinterland_t1_eco2,bench_coefficients_per_cycle,1.0499
+hinterland_t1_eco2,bench_small_block_coefficients_per_cycle,0.8383
+hinterland_t1_eco2,cell_area_um2,310195
+hinterland_t1_eco2,core_area_um2,1.0244e+07
+hinterland_t1_eco2,die_area_um2,1.04234e+07
+hinterland_t1_eco2,excepted_endpoints,366
+hinterland_t1_eco2,exceptions,17
+hinterland_t1_eco2,hold_slack_ns,0.070282
+hinterland_t1_eco2,max_delays_ns,14
+hinterland_t1_eco2,multicycles,12
+hinterland_t1_eco2,period_ns,7.407
+hinterland_t1_eco2,power_mw,133.531
+hinterland_t1_eco2,setup_slack_ns,0.243476
+hinterland_t1_eco2,synth_cells,6233
+hinterland_t1_eco2,timed_endpoints,12834
+hinterland_t1_eco2,wire_length_um,1.97106e+06
 t1_engine,bench_coefficients_per_cycle,1.0499
 t1_engine,bench_small_block_coefficients_per_cycle,0.8383
 t1_engine,cell_area_um2,980830
@@ -63,3 +79,19 @@ t1_engine_eco,setup_slack_ns,0.155802
 t1_engine_eco,synth_cells,34546
 t1_engine_eco,timed_endpoints,42129
 t1_engine_eco,wire_length_um,3.63391e+06
+t1_engine_eco2,bench_coefficients_per_cycle,1.0499
+t1_engine_eco2,bench_small_block_coefficients_per_cycle,0.8383
+t1_engine_eco2,cell_area_um2,988833
+t1_engine_eco2,core_area_um2,2.22859e+06
+t1_engine_eco2,die_area_um2,2.26591e+06
+t1_engine_eco2,excepted_endpoints,16
+t1_engine_eco2,exceptions,9
+t1_engine_eco2,hold_slack_ns,0.084818
+t1_engine_eco2,max_delays_ns,7.4
+t1_engine_eco2,multicycles,9
+t1_engine_eco2,period_ns,7.407
+t1_engine_eco2,power_mw,31.4305
+t1_engine_eco2,setup_slack_ns,0.125896
+t1_engine_eco2,synth_cells,34260
+t1_engine_eco2,timed_endpoints,42333
+t1_engine_eco2,wire_length_um,3.69662e+06
