@@ -291,18 +291,19 @@ Views of release 1.1
 
 ``make handoff`` also writes the views of the functional ECO levels in
 ``build/handoff/t1_engine_eco2`` and ``build/handoff/hinterland_t1_eco2``, in the same
-files, and reads them back with the rest. Release 1.1 is not signed off yet (see the
-README's *Release 1.1, in progress*), so take these views for trials only. Against the
-kit-update levels of release 1.0.1 they change as follows:
+files, and reads them back with the rest. The new engine passes its sign-off. The new
+top fails one check that cannot judge a top left as it was (see the README's *Release
+1.1*). Against the kit-update levels of release 1.0.1 the views change as follows:
 
 ================= ============================================================================
 view              what changes
 ================= ============================================================================
-engine LEF        nothing: the engine's abstract is the same file, byte for byte (run 30),
+engine LEF        nothing: the engine's abstract is the same file, byte for byte (run 37),
                   with the same pins, pin order, outline, straps and blocked layers
 engine Liberty    the timing values of the changed paths; the pins and their constraints
                   stay
-engine netlist    the MQ decoder's new logic, 46 new registers and their scan chain places
+engine netlist    the MQ decoder's new logic, 46 new registers and their scan chain places,
+                  and one clock leaf buffer one size larger
 engine GDS, SPEF  the new cells and their wires inside the engine
 top views         the top's own cells and wires stay as they are; its Liberty, netlist and
                   GDS change with the engines inside it
@@ -408,13 +409,12 @@ Known limits
   standard decoder: a chain through the bytes 0xFF, 0x7F, 0xFF, 0x80 of a damaged segment,
   and a carry that enters the code register early where a decision then meets a code
   register of Qe - 1. Its unit case ``lane_carry`` fails and stays listed as a miss.
-  The functional ECO of release 1.1, not yet signed off, fixes it (*Specification*, "MQ
-  decoder").
+  The functional ECO of release 1.1 fixes it (*Specification*, "MQ decoder").
 * The engine's hold at the fast corner is +0.035 ns (bank 1's SRAM ``A_DIN[6]``), below
   the 0.05 ns that the flow's repair aims at. Its new layout gave up 0.024 ns of it.
-* The tops' power rows of ``runs/signoff.csv`` keep run 16's figures, because the top's
-  power check run alone counts no engine. Run 20 read 130.1 mW against 132.4 mW recorded
-  and 131.7 mW against 133.9 mW, 1.7% under each, where the release bars allow 2%.
+* The tops' power rows of ``runs/signoff.csv`` kept run 16's figures until release 1.1,
+  because the top's power check run alone counts no engine. Whole recording sign-offs of
+  both tops renewed them (130.15 and 131.65 mW).
 * The top's worst supply current is 0.757 (frozen) and 0.767 (ECO) of the DC limit, on
   a VDD via stack at the west edge, where run 16 read 0.621. It passes. The rows there
   hold six of the ``core_clk`` tree's sg13g2_buf_8 within 40 um of the stack; the layout
@@ -431,4 +431,9 @@ Known limits
   fewer reach 0.8383 coefficients a cycle.
 * Engine mutants 4, 12, 98, 100, 104, 107 and 110 and top mutants 9, 21, 28 and 107
   survive. The specification's section *Verification* gives the reason for each. Mutant
-  110 can change a beat, but no case reaches it.
+  110 can change a beat, but no case reaches it. The release 1.1 levels draw the same
+  mutants under other numbers, but engine mutant 95 of the drain, which cannot be seen.
+* The functional ECO's new registers take clock leaves up to 300 um from their buffers,
+  since the leaves near the MQ decoder were full. One leaf buffer was sized up for the
+  clock slew limit. The tree was not rebalanced, and the engine's change budget has 9
+  cells left (927 of 936).

@@ -156,4 +156,15 @@ run  stage reached                           WNS         hold       changed cell
 25   routed ECO, carried values in branches  -2.556 ns   +0.104 ns  1,205 (2.57%)            functional_eco
 26   routed ECO, prefix carry, cells locked  +0.094 ns   +0.104 ns  975 (2.08%)             functional_eco
 27   run 26 with 0.05 ns setup margin        -0.056 ns   +0.104 ns  946 (2.02%)             functional_eco
+28   run 26 built by make                    +0.094 ns   +0.104 ns  975 (2.08%)             functional_eco
+29   names escaped, leaves within fanout 8   +0.100 ns   +0.104 ns  943 (2.01%)             functional_eco
+30   hold repair for misses only             +0.098 ns   +0.084 ns  894 (1.91%)             functional_eco
+31   lane's reads past its tables defined    +0.091 ns   +0.083 ns  943 (2.01%)             functional_eco
+32   new cells legalized before repair       +0.112 ns   +0.083 ns  926 (1.98%)             functional_eco
+33   legalized before taking clock leaves    +0.083 ns   +0.084 ns  1,050 (2.24%)           functional_eco
+34   two new registers a leaf at most        -0.180 ns   +0.084 ns  1,152 (2.46%)           functional_eco
+35   far new registers on own leaf buffers   -0.130 ns   +0.084 ns  1,129 (2.41%)           functional_eco
+36   two leaf buffers sized before repair    +0.020 ns   +0.084 ns  1,107 (2.36%)           functional_eco
+37   run 32, one leaf buffer sized after     +0.096 ns   +0.084 ns  927 (1.98%)             functional_eco
+     the route
 ==== ======================================= =========== ========== ======================= ==================
