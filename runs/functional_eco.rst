@@ -229,6 +229,10 @@ gives it as a fault of the check, and ``make check-eco2 ECO_LEVEL=hinterland_t1`
 in. Under the release bars an open item fails its level, so ``hinterland_t1_eco2`` cannot
 end ``SIGNOFF PASS`` while the check refuses it.
 
+Run 38, ``make signoff`` with the release bars on a fresh clone of eb9ffb4, built the
+same layouts again and gave the same figures (run record *make signoff, run 38*). The
+engine ends ``SIGNOFF PASS`` there, and the top fails on ``frozen`` alone.
+
 Left open
 =========
 

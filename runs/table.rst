@@ -167,4 +167,6 @@ run  stage reached                           WNS         hold       changed cell
 36   two leaf buffers sized before repair    +0.020 ns   +0.084 ns  1,107 (2.36%)           functional_eco
 37   run 32, one leaf buffer sized after     +0.096 ns   +0.084 ns  927 (1.98%)             functional_eco
      the route
+38   make signoff on a fresh clone, release  +0.126 ns   +0.085 ns  927 (1.98%)             make_signoff_38
+     bars, sign-off's slack
 ==== ======================================= =========== ========== ======================= ==================
