@@ -1124,3 +1124,12 @@ fixed    as for the kit-update ECO
 ``make check-eco2-fault`` runs the checks on copies of both kit-update layouts that
 ``tests/eco/make_fault.py`` alters, and fails when any check gives another verdict than
 the one that the copy calls for.
+
+Sign-off's frozen check judges ``t1_engine_eco2`` against the kit-update engine, with its
+placement and clock tree, and ``hinterland_t1_eco2`` against the frozen top, as it judges
+``hinterland_t1_eco``, keeping ports, pins, pin order, outline and logic. The new engine
+leaves the kit-update top's timing met, so the new top is that layout unchanged, and a
+start equal to the final layout would compare a layout with itself. Judged from the
+frozen top, the check sees the kit update's changes and nothing more. The stricter rule
+for the top, no cell changed or moved and the clock tree kept, is that of ``make
+check-eco2 ECO_LEVEL=hinterland_t1``, and the banned-cell count stays its own check.

@@ -5,28 +5,30 @@ design = "designs/hinterland_t1_eco2.json"
 # Build folders of the top's functional ECO and of the engine that it reads,
 # and the Liberty folder. The top reads the engine ECO's routed views and its
 # sign-off report. Its own logic is unchanged, so its synthesized netlist is
-# the frozen top's. The start layout is the kit-update ECO's, which holds no
-# banned cell, so every corner reads the derived kit's Liberty.
+# the frozen top's. The cells' Liberty is the installed kit's, because the
+# frozen check links the frozen top, whose banned cells the derived Liberty
+# no longer holds.
 [vars]
 build = "build/flow"
 layout = "build/flow/hinterland_t1_eco2"
 engine = "build/flow/t1_engine_eco2"
 engine_report = "build/signoff/t1_engine_eco2/report.json"
 views = "handoff"
-cells = "build/kit"
+cells = "$FLOW_HOME/platforms/ihp-sg13g2/lib"
 
 [files]
 synth = "$build/hinterland_t1/synth/netlist.v"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
 
-# Properties of the kit-update layout that the engines' fix leaves alone
-# The top's logic is kept too, since only its timing repair may change cells,
-# and in run 28 the top met its floors with the new engine and kept its
-# layout as it was.
+# Properties of the frozen top that every ECO of this level keeps
+# The start is the frozen top, as for the kit-update top, because the new
+# engine left the kit-update layout as it was and a start equal to the final
+# layout shows nothing. make check-eco2 ECO_LEVEL=hinterland_t1 judges the
+# stricter rule against the kit-update top, placement and clock tree included.
 [frozen]
-start = "build/flow/hinterland_t1_eco/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
+start = "build/flow/hinterland_t1/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "logic"]
 
 # Wire capacitance 10% higher on Metal1 to TopMetal1
 # Sign-off takes a project's own rules as given at each corner, so each corner
