@@ -99,6 +99,30 @@ and 5.089 mV, 5.982 mV in all). The current shares come from the project's curre
 against the technology LEF's limits, and the power from sign-off's power check. At 1.2 V
 the block draws about 110 mA over the workload.
 
+Power by group
+--------------
+
+The table splits the workload power of the release 1.1.1 levels into the groups that
+sign-off's power check reports (run 39). The check computes it at the typical corner
+(1.20 V, 25 C) from the activity of the bench's workload run, which has no cell delays,
+so glitches are left out. The clock network holds the tree's buffers and the clock gates
+with the wires that they drive, and the registers' clock pins count with the registers.
+The whole block counts each engine with the groups of the engine's own run. Leakage is
+part of every group, and is given once more on its own.
+
+============================ ================== ================== ==================
+group                        engine             top's own logic    whole block
+============================ ================== ================== ==================
+clock network                15.47 mW           4.45 mW            66.34 mW
+registers                    11.08 mW           2.88 mW            47.21 mW
+SRAMs                        3.07 mW                               12.27 mW
+other logic                  1.81 mW            0.48 mW            7.71 mW
+total                        31.43 mW           7.81 mW            133.53 mW
+leakage, included above      0.014 mW           0.004 mW           0.060 mW
+============================ ================== ================== ==================
+
+The clock network takes about half of the engine's power, and the SRAMs about a tenth.
+
 Clocks
 ======
 
@@ -291,9 +315,9 @@ Views of release 1.1
 
 ``make handoff`` also writes the views of the functional ECO levels in
 ``build/handoff/t1_engine_eco2`` and ``build/handoff/hinterland_t1_eco2``, in the same
-files, and reads them back with the rest. The new engine passes its sign-off. The new
-top fails one check that cannot judge a top left as it was (see the README's *Release
-1.1*). Against the kit-update levels of release 1.0.1 the views change as follows:
+files, and reads them back with the rest. Both new levels pass sign-off with the release
+bars (run 39). Against the kit-update levels of release 1.0.1 the views change as
+follows:
 
 ================= ============================================================================
 view              what changes
@@ -381,6 +405,66 @@ extraction of both levels, gave +0.162 ns of setup slack at the slow corner and
 ``u_engine3`` 5.160 ns after the ``core_clk`` edge at the pin, 2.002 ns within its
 7.4 ns bound.
 
+Releases
+========
+
+Each release was signed off by one ``make signoff`` on a fresh clone of its commit, started
+with an empty build folder and run with the release bars. The run records *make signoff,
+run N* give each run's steps and figures.
+
+======== ===================================== ======== ======= ======================================
+release  levels                                run      commit  result
+======== ===================================== ======== ======= ======================================
+1.0      ``t1_engine``, ``hinterland_t1`` and  run 17   39583f8 four levels ``SIGNOFF PASS``; flat
+         the kit-update pair                                    timing missed by 0.026 ns
+1.0.1    the same, laid out again              run 20   8c7c5b0 four levels ``SIGNOFF PASS``,
+                                                                35 passed, 0 failed
+1.1      adds ``t1_engine_eco2`` and           run 38   eb9ffb4 five levels ``SIGNOFF PASS``,
+         ``hinterland_t1_eco2``                                 50 passed, 1 failed
+1.1.1    the same layouts                      run 39   602a004 six levels ``SIGNOFF PASS``,
+                                                                51 passed, 0 failed
+======== ===================================== ======== ======= ======================================
+
+Release 1.0 hands over the frozen levels and the kit-update ECO levels ``t1_engine_eco``
+and ``hinterland_t1_eco``, which take the kit update's 10% higher wire capacitance and
+its four banned cells by ECO on the frozen layouts (*Specification*, "Kit-update ECO").
+Its flat timing missed the 7.4 ns bound of the raw ``core_rst_n`` into the reset
+synchronizer of ``u_engine3`` by 0.026 ns at the slow corner, because each level gave
+itself the whole bound. In run 17 the kit-update top's sign-off refused a folder that an
+interrupted earlier run had left behind, and passed when run again by hand in the same
+clone.
+
+Release 1.0.1 splits that bound: each engine keeps 0.8 ns and the top reaches the
+engines' pins within 6.6 ns (*Floorplan*, "Port budgets"). The frozen levels were laid
+out again from the same RTL with the split budget, and the kit update was taken again by
+ECO on them with the same script (run records *Run 18: the core reset budget across
+levels* and *Kit-update ECO*). Run 20 was stopped during the sign-offs and started again
+in the same clone, and a stopped run no longer breaks the next one.
+
+Release 1.1 fixes the MQ decoder's carry, which release 1.0.1 decodes differently from
+the standard's decoder in some damaged and carry-holding segments (*Specification*, "MQ
+decoder"), as a functional ECO on the kit-update layouts into two new levels
+(*Specification*, "Functional ECO"). The change and its tests are ``eco/eco2.patch``. On
+the patched copy, ``lane_carry``, the random damaged-segment runs, the design review's
+cases and the top bench's ``carry`` run pass, and they fail on the released RTL. The
+engine's ECO (run 37) changes 927 of 46,818 standard cells (1.980%): 825 added, the 101
+that the change leaves without a load removed, and one clock leaf buffer sized up. The
+new engine leaves the kit-update top's timing met, so the new top is that layout
+unchanged. Sign-off's frozen check of the new top then started from that same layout
+and refused to compare a layout with itself, which failed the level under the release
+bars.
+
+Release 1.1.1 changes no layout. Sign-off's frozen check of the new top starts from the
+frozen top, as that of the kit-update top does, and the project's own ECO check still
+holds the new top to the kit-update layout, cell for cell. The README now gives release
+1.1.1 alone.
+
+.. figure:: images/t1_engine_eco2.png
+   :width: 420
+   :alt: routed t1_engine after the functional ECO, the SRAM column on the west side
+
+   The engine of release 1.1.1, drawn from run 37's layout (``make eco2-top-image``).
+
 Known limits
 ============
 
@@ -395,10 +479,11 @@ Known limits
   0.085 ns more pessimistically than sign-off, and the engine's up to 0.067 ns. Hold and
   the fast corner agreed within 0.021 ns (*Flow timing against sign-off's*, section
   "Run 16"). The comparison was not repeated on the ECO layouts.
-* Sign-off of the ECO levels links the kit's own Liberty, not the derived one, because
-  its frozen check links the start layout, which still holds the banned cells. The
-  project's own ECO check excludes them instead, and found none of the four banned cells
-  in either ECO layout.
+* Sign-off of the kit-update levels and of the functional ECO's top links the kit's own
+  Liberty, not the derived one, because its frozen check links a frozen layout, which
+  still holds the banned cells. The project's own ECO checks exclude them instead, and
+  found none of the four banned cells in any ECO layout. On the new top the derived
+  Liberty gave the same slack (run 38: +0.243 ns setup, +0.070 ns hold).
 * The design-rule deck ran without the kit's extra rules and without density, and the
   SRAMs and, at the top, the engines were black boxes to the top's DRC and LVS, judged
   in their own runs. The strict antenna deck for the diodes at the engines' edges found

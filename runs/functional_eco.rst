@@ -233,10 +233,37 @@ Run 38, ``make signoff`` with the release bars on a fresh clone of eb9ffb4, buil
 same layouts again and gave the same figures (run record *make signoff, run 38*). The
 engine ends ``SIGNOFF PASS`` there, and the top fails on ``frozen`` alone.
 
+The top's frozen check against the frozen top
+=============================================
+
+A start equal to the final layout can show nothing, so the new top's frozen check now
+starts from the frozen top, ``build/flow/hinterland_t1/final.def``, with the kit-update
+top's list (ports, pins, pin order, outline and logic). The frozen top still holds the
+banned cells, so the corners read the installed kit's Liberty, as the kit-update top's
+sign-off does. ``make check-eco2 ECO_LEVEL=hinterland_t1`` keeps judging the top against
+the kit-update layout, placement and clock tree included.
+
+``signoff run signoff/hinterland_t1_eco2.toml --only frozen,slack,electrical,record`` on
+the layouts of run 37 (commit 602a004):
+
+::
+
+  PASS  frozen       5 of 5 items passed, 25 s
+  PASS  electrical   19 of 19 items passed, 25 s
+  PASS  slack        42 of 42 items passed, 25 s
+  PASS  record       4 of 4 items passed, 0 s
+  figures: period_ns=7.407 setup_slack_ns=0.24348 hold_slack_ns=0.070282
+
+Each kept property has 0 changes. Setup and hold with the kit's Liberty are +0.243 ns and
++0.070 ns, as with the derived Liberty, since the layout holds no banned cell and the
+derived Liberty keeps the other cells as they are. The check adds figures that sign-off
+does not record: 34 cells added, 335 resized, 3 moved and 511 nets rerouted against the
+frozen top, the kit-update ECO's changes. Run 39 (*make signoff, run 39*) then signed off
+all six levels with the release bars.
+
 Left open
 =========
 
-* The top's ``frozen`` check, as above.
 * The change budget holds 9 cells (936 allowed, 927 used). Each of runs 33 to 36 moved
   the new registers' clocks and needed more than that.
 * The new registers' clock leaves reach up to 300 um from their buffers. Only one of

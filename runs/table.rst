@@ -47,6 +47,8 @@ run  stage reached                WNS            TNS         hold        overflo
 18   ECO, slack, electrical       +0.156 ns      0           +0.085 ns                                    64.8% (sign-off)          reset_budget
 20   make signoff, release, PASS  +0.107 ns      0           +0.035 ns                           0                                  make_signoff_20
 20   ECO, release, PASS           +0.156 ns      0           +0.085 ns                           0                                  make_signoff_20
+39   make signoff, release, PASS  +0.107 ns      0           +0.035 ns                           0                                  make_signoff_39
+39   ECO, release, PASS           +0.156 ns      0           +0.085 ns                           0                                  make_signoff_39
 ==== ============================ ============== =========== =========== ======================= ======== ========================= ================================
 
 Top
@@ -124,6 +126,9 @@ run 18                           sign-off slack, electrical  +0.204 ns    0     
 ECO, run 18                      sign-off slack, electrical  +0.243 ns    0            +0.070 ns                               reset_budget
 make signoff, run 20             release, PASS               +0.204 ns    0            +0.070 ns                  0            make_signoff_20
 ECO, run 20                      release, PASS               +0.243 ns    0            +0.070 ns                  0            make_signoff_20
+make signoff, run 39             release, PASS               +0.204 ns    0            +0.070 ns                  0            make_signoff_39
+ECO, run 39                      release, PASS               +0.243 ns    0            +0.070 ns                  0            make_signoff_39
+functional ECO, run 39           release, PASS               +0.243 ns    0            +0.070 ns                  0            make_signoff_39
 ================================ =========================== ============ ============ ============ ============= ============ ============
 
 The runs of top_route_4 and top_route_5 read the engine of RTL freeze, of 1,548.96 x
@@ -169,4 +174,7 @@ run  stage reached                           WNS         hold       changed cell
      the route
 38   make signoff on a fresh clone, release  +0.126 ns   +0.085 ns  927 (1.98%)             make_signoff_38
      bars, sign-off's slack
+39   make signoff on a fresh clone, release  +0.126 ns   +0.085 ns  927 (1.98%)             make_signoff_39
+     bars, the top judged from the frozen
+     top, all six levels PASS
 ==== ======================================= =========== ========== ======================= ==================
