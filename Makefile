@@ -229,6 +229,7 @@ include eco/eco.mk
 
 # Functional ECO of both levels, release 1.1
 include eco/eco2.mk
+include scripts/proofs.mk
 
 FORCE:
 

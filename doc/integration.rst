@@ -518,6 +518,10 @@ Known limits
   survive. The specification's section *Verification* gives the reason for each. Mutant
   110 can change a beat, but no case reaches it. The release 1.1 levels draw the same
   mutants under other numbers, but engine mutant 95 of the drain, which cannot be seen.
+  ``make prove-survivors`` proves the reasons for engine mutant 95 and top mutants 28 and
+  108 of that draw. The others rest on reading the RTL. The bench catches no mutant of
+  raw lane 0's ``new_groups_above``, whose changes cost only cycles, so the fault case of
+  that proof is seen at the lane's bank requests alone.
 * The functional ECO's new registers take clock leaves up to 300 um from their buffers,
   since the leaves near the MQ decoder were full. One leaf buffer was sized up for the
   clock slew limit. The tree was not rebalanced, and the engine's change budget has 9

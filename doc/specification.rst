@@ -931,12 +931,46 @@ engine 95     the drain sets ``group_waiting`` at every granted   cannot be seen
                                                                   last word, which sets the flag in both versions
 ====== ====== =================================================== ====================================================
 
-A k-induction proof of the drain alone, with its inputs free from reset, found its bank
-request the same under mutant 95 in every cycle. Similar proofs of the MQ lane and of a raw
-lane alone found no change of a skip decision under top mutants 28 and 108. They assume
-inputs that the engine gives, such as summaries that only grow during a pass. These proofs
-ran outside the repository and are not kept, so the reasons above stand as reasoning from
-the RTL.
+The reasons for engine mutant 95 and top mutants 28 and 108 of the release 1.1 draw are
+proved. ``make prove-survivors`` reads the patched copy and takes about three minutes on
+one solver thread. For each mutant it builds a miter of the unit (the drain, the MQ lane
+or raw lane 0, which takes the SP passes) and a copy with the mutated line. Both copies share their
+inputs, start in reset from one power-up state, and a k-induction proof (SymbiYosys with
+z3) shows that every output and every register that the mutation leaves alone are equal
+in every cycle. The drain's ``group_waiting`` may differ only in ``FRONT_PLANES``, and the
+raw lane's ``new_groups_above`` only within the stripe's own new groups or the summaries
+of the stripe above, and the proof checks these invariants too. The drain proof assumes
+nothing of its inputs. The lane proofs assume only what the engine and the top give:
+
+* the sequencer clears the summaries only when it issues a block's first pass, with every
+  lane idle, so no summary bit clears while the lane is busy;
+* the sequencer sets the summary bit of a group that the raw lane reports at the next
+  edge;
+* the top's input stage passes only blocks of 1 to 64 columns and at most 64 rows.
+
+Each proof also runs a fault of the same signal, which must change an output of the unit
+within 12 cycles, so a miter that compares nothing fails the target. The faults are not
+from the draw, since no draw holds a caught mutant of these signals:
+
+========================= ============================================== ================ ============================
+proof                     fault                                          miter            bench on the patched copy
+========================= ============================================== ================ ============================
+``drain_group_waiting``   the group's last word leaves ``group_waiting`` changed output,   12 of 12 runs fail
+                          clear                                          step 5
+``mq_crossing_skip``      ``scan_open[0]`` stuck at 0 in the crossing    changed output,   12 of 12 runs fail
+                          skip                                           step 7
+``raw_new_groups_above``  ``new_groups_above`` takes every group at a    changed bank     every run passes
+                          stripe's end                                   request, step 7
+========================= ============================================== ================ ============================
+
+The bench catches no mutant of ``new_groups_above``. With the register stuck at 0 or
+taking every group, every run passes, because the summaries hold the stripe above's
+groups before any skip decision reads them, and extra groups only cost cycles. The raw
+lane's fault is therefore seen only at the unit's bank requests. ``make
+prove-drain_group_waiting``, ``prove-mq_crossing_skip`` and ``prove-raw_new_groups_above``
+run one proof each and keep the miter and the solver's logs in ``build/proofs``. The other
+reasons in the tables above, that of engine mutant 98 on the same line as top mutant 108
+among them, still rest on reading the RTL.
 
 Floorplan
 =========
