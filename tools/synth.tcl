@@ -38,6 +38,17 @@ set_design_rules -same_polarity
 # enable; the scan step ties its SCE pin to scan_en.
 set_clock_gating -cells sg13g2_slgcp_1 -min_bits 4
 
+# Weight on power for the low-power derivative
+# Without it each enable group is split into gates of four or five registers
+# within the gate's fanout limit, 1,596 gates on 213 enables in release
+# 1.1.1's engine, and every gate's clock pin loads the always-on tree. With
+# -power 1 each group gets one gate (282 gates on 223 enables), and layout
+# builds a buffer tree behind it that toggles only while the gate is open.
+set build_options {}
+if {[info exists ::env(FLOW_VARIANT)] && $::env(FLOW_VARIANT) eq "lp"} {
+  set build_options {-power 1}
+}
+
 # Units kept for the count and for queries by instance name
 set_keep_hierarchy -all -across
 
@@ -49,7 +60,7 @@ foreach file $sdc_file {
 # Build
 # The stages and hints guide the equivalence check, which needs the hints to
 # pair the inferred clock gates with their enables.
-synthesize -effort high -stages $out_dir/stages
+synthesize -effort high {*}$build_options -stages $out_dir/stages
 write_hints $out_dir/hints
 
 # Reports
