@@ -26,14 +26,14 @@ define stamp
 endef
 
 COMMON_INPUTS = flow/setup.tcl flow/config_$(1).tcl flow/tracks.tcl flow/checks.tcl tools/routed_repair.tcl tools/extraction.tcl \
-  $(wildcard constraints/$(1)/*.sdc)
+  $(wildcard constraints/$(1)/*.sdc) $(VARIANT_INPUTS)
 
 # Synthesis of the engine
 ENGINE := $(BUILD)/t1_engine
-$(ENGINE)/synth.inputs: $(call design_files,t1_engine) tools/synth.tcl $(wildcard constraints/t1_engine/*.sdc) FORCE
+$(ENGINE)/synth.inputs: $(call design_files,t1_engine) $(FLOW_CELL_LIB_slow) tools/synth.tcl $(wildcard constraints/t1_engine/*.sdc) FORCE
 	$(call stamp,$(TOOL_VERSIONS) $(THREADS_t1_engine) $(DONT_USE))
 $(ENGINE)/synth/netlist.v: $(ENGINE)/synth.inputs
-	$(call run_synth,t1_engine,$(ENGINE)/synth,constraints/t1_engine/flow.sdc constraints/t1_engine/scan.sdc,$(CELL_LIB_slow) $(SRAM_LIB_slow))
+	$(call run_synth,t1_engine,$(ENGINE)/synth,constraints/t1_engine/flow.sdc constraints/t1_engine/scan.sdc,$(FLOW_CELL_LIB_slow) $(SRAM_LIB_slow))
 
 # Engine results that the top reads
 # The top reads the hand-off views and GDS of the routed engine. CI, which
@@ -49,11 +49,11 @@ TOP_ENGINE_FILES := $(TOP_VIEWS)/t1_engine.lef $(foreach corner,$(CORNERS),$(TOP
 $(filter-out $(TOP_VIEWS)/t1_engine.lef,$(TOP_ENGINE_FILES)): $(TOP_VIEWS)/t1_engine.lef
 
 # Synthesis of the top, against the engine's views
-$(TOP)/synth.inputs: $(call design_files,hinterland_t1) tools/synth.tcl $(wildcard constraints/hinterland_t1/*.sdc) \
+$(TOP)/synth.inputs: $(call design_files,hinterland_t1) $(FLOW_CELL_LIB_slow) tools/synth.tcl $(wildcard constraints/hinterland_t1/*.sdc) \
     $(TOP_ENGINE_FILES) FORCE
 	$(call stamp,$(TOOL_VERSIONS) $(THREADS_hinterland_t1) $(DONT_USE))
 $(TOP)/synth/netlist.v: $(TOP)/synth.inputs
-	$(call run_synth,hinterland_t1,$(TOP)/synth,constraints/hinterland_t1/flow.sdc constraints/hinterland_t1/scan.sdc,$(CELL_LIB_slow) $(SRAM_LIB_slow) $(TOP_VIEWS)/t1_engine_slow.lib,t1_engine,$(TOP_VIEWS)/t1_engine.lef)
+	$(call run_synth,hinterland_t1,$(TOP)/synth,constraints/hinterland_t1/flow.sdc constraints/hinterland_t1/scan.sdc,$(FLOW_CELL_LIB_slow) $(SRAM_LIB_slow) $(TOP_VIEWS)/t1_engine_slow.lib,t1_engine,$(TOP_VIEWS)/t1_engine.lef)
 
 # Layout stages of one level
 # Every stage of the top reads the engine's abstract and timing views.
@@ -230,6 +230,7 @@ include eco/eco.mk
 # Functional ECO of both levels, release 1.1
 include eco/eco2.mk
 include scripts/proofs.mk
+include lp/lp.mk
 
 FORCE:
 

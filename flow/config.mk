@@ -13,6 +13,23 @@ design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(op
 # Build folder
 BUILD := build/flow
 
+# Derivatives
+# A derivative builds the same two levels in a folder of its own, from the
+# sources that its design descriptions list, on the updated kit that make kit
+# derives, and with its own flow settings on top of the released ones. The
+# low-power levels take the power patch's sources; the baseline takes release
+# 1.1.1's sources unchanged, to tell the flow's gain from the RTL's.
+VARIANT ?=
+ifneq ($(VARIANT),)
+BUILD := build/$(VARIANT)/flow
+DESIGN_OF_lpbase := eco2
+DESIGN_FILE_t1_engine := designs/t1_engine_$(or $(DESIGN_OF_$(VARIANT)),$(VARIANT)).json
+DESIGN_FILE_hinterland_t1 := designs/hinterland_t1_$(or $(DESIGN_OF_$(VARIANT)),$(VARIANT)).json
+export FLOW_VARIANT := lp
+export KIT_VIEWS := build/kit
+VARIANT_INPUTS := flow/config_t1_engine_lp.tcl flow/config_hinterland_t1_lp.tcl build/kit/set_rc.tcl build/kit/rcx_patterns.rules
+endif
+
 # Threads
 # Pinned so that runs repeat.
 THREADS_t1_engine := 8
@@ -32,6 +49,10 @@ SRAM_LIB_typ := $(KIT)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib
 CELL_LIB_fast := $(KIT)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 SRAM_LIB_fast := $(KIT)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib
 CORNERS := slow typ fast
+FLOW_CELL_LIB_slow := $(CELL_LIB_slow)
+ifneq ($(VARIANT),)
+FLOW_CELL_LIB_slow := build/kit/sg13g2_stdcell_slow_1p08V_125C.lib
+endif
 
 # Cells kept out of synthesis
 # The clock gate with a test enable is barred from free use by its library

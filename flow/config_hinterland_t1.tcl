@@ -140,3 +140,9 @@ set routed_repair_rounds 2
 
 # Fill
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Settings of a derivative
+# A derivative's flow reads the released settings and then its own.
+if {[info exists ::env(FLOW_VARIANT)]} {
+  source flow/config_hinterland_t1_$::env(FLOW_VARIANT).tcl
+}

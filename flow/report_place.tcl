@@ -7,7 +7,7 @@ read_libraries
 # Time the functional mode as sign-off does, with its derates and uncertainty
 read_sdc constraints/$design/func.sdc
 read_sdc constraints/$design/scan.sdc
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+source $wire_rc_file
 set_extraction_model
 estimate_parasitics -placement
 

@@ -25,6 +25,20 @@ proc corner_file {kind corner} {
   } $kind $corner
 }
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
+
+# Cell views, wire values and extraction rules
+# A level built for the updated kit reads the derived kit that make kit
+# writes: Liberty without the banned cells, and wires with 10% more
+# capacitance in estimates and extraction. The SRAM views stay the kit's.
+if {[info exists ::env(KIT_VIEWS)]} {
+  set cell_lib_dir $::env(KIT_VIEWS)
+  set wire_rc_file $::env(KIT_VIEWS)/set_rc.tcl
+  set extraction_rules $::env(KIT_VIEWS)/rcx_patterns.rules
+} else {
+  set cell_lib_dir $kit/lib
+  set wire_rc_file $kit/setRC.tcl
+  set extraction_rules $kit/rcx_patterns.rules
+}
 set cell_lib [corner_file cell $corner]
 set sram_lib [corner_file sram $corner]
 
@@ -35,8 +49,8 @@ set engine_views [expr {[info exists ::env(ENGINE_VIEWS)] ? $::env(ENGINE_VIEWS)
 
 # Read the Liberty of every corner's cells and macros
 proc read_libraries {} {
-  global kit cell_lib sram_lib engine_views corner
-  read_liberty $kit/lib/$cell_lib
+  global kit cell_lib sram_lib engine_views corner cell_lib_dir
+  read_liberty $cell_lib_dir/$cell_lib
   read_liberty $kit/lib/$sram_lib
   if {$engine_views ne ""} {
     read_liberty $engine_views/t1_engine_$corner.lib
@@ -47,10 +61,10 @@ proc read_libraries {} {
 # Views and reports load one corner a session, because with several loaded a
 # timing model takes the slow corner's clock-to-output.
 proc read_repair_corners {} {
-  global kit engine_views
+  global kit engine_views cell_lib_dir
   define_corners slow fast
   foreach corner {slow fast} {
-    read_liberty -corner $corner $kit/lib/[corner_file cell $corner]
+    read_liberty -corner $corner $cell_lib_dir/[corner_file cell $corner]
     read_liberty -corner $corner $kit/lib/[corner_file sram $corner]
     if {$engine_views ne ""} {
       read_liberty -corner $corner $engine_views/t1_engine_$corner.lib
@@ -120,7 +134,7 @@ proc read_constraints {} {
   global design
   read_sdc constraints/$design/flow.sdc
   read_sdc constraints/$design/scan.sdc
-  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  source $::wire_rc_file
   set_extraction_model
   if {[info exists ::repair_max_slew]} {
     set_max_transition $::repair_max_slew [current_design]

@@ -11,7 +11,7 @@ file mkdir $handoff
 # router's patches.
 read_sdc constraints/$design/views.sdc
 set_extraction_model
-extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+extract_parasitics -ext_model_file $extraction_rules
 write_spef $handoff/${design}_$corner.spef
 
 # Scale the capacitance to the corner

@@ -9,7 +9,7 @@ file mkdir $views
 # Constraints without the driving cells
 read_sdc constraints/t1_engine/views.sdc
 read_sdc constraints/t1_engine/scan.sdc
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+source $wire_rc_file
 set_extraction_model
 estimate_parasitics -placement
 

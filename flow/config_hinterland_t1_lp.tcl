@@ -1,0 +1,1 @@
+# Low-power top settings

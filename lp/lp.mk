@@ -1,0 +1,46 @@
+# Low-power derivative, release 1.2
+
+.PHONY: lp lp-src lp-engine lp-engine-place lp-top lp-top-place lpbase-engine lpbase-engine-place
+
+# Patched sources
+# Release 1.1.1's sources are the frozen RTL with the functional ECO's patch.
+# The power changes are a second patch on a copy of those, so the released
+# levels keep building from rtl/ and build/eco2/src.
+LP_SRC := build/lp/src
+LP_PATCH := lp/lp.patch
+
+build/lp/src.inputs: $(ECO2_PATCH) $(LP_PATCH) $(ECO2_SOURCES) FORCE
+	$(call stamp,patch)
+$(LP_SRC)/patched: build/lp/src.inputs
+	@rm -rf $(LP_SRC) && mkdir -p $(LP_SRC)
+	@cp -r rtl tb tests model $(LP_SRC)/
+	@patch -d $(LP_SRC) -p1 --no-backup-if-mismatch --quiet < $(ECO2_PATCH) \
+	  || { echo "lp: $(ECO2_PATCH) does not apply"; exit 1; }
+	@if [ -s $(LP_PATCH) ]; then \
+	  patch -d $(LP_SRC) -p1 --no-backup-if-mismatch --quiet < $(LP_PATCH) \
+	    || { echo "lp: $(LP_PATCH) does not apply"; exit 1; }; fi
+	@echo "lp: patched copy in $(LP_SRC): $$(grep -c '^+++ ' $(LP_PATCH)) files changed by the power patch"
+	@touch $@
+
+lp-src: $(LP_SRC)/patched
+
+# Layout of a derivative
+# Each runs the released rules again in a make of its own, which takes the
+# derivative's folder, sources, kit and settings from VARIANT.
+LP_MAKE = $(MAKE) --no-print-directory VARIANT=$(1)
+
+lp-engine-place: lp-src kit
+	$(call LP_MAKE,lp) engine
+lp-engine: lp-src kit
+	$(call LP_MAKE,lp) engine-route engine-handoff
+lp-top-place: lp-engine
+	$(call LP_MAKE,lp) top
+lp-top: lp-engine
+	$(call LP_MAKE,lp) top-route top-gds top-handoff
+lp: lp-engine lp-top
+
+# Release 1.1.1's engine on the derivative's flow
+lpbase-engine-place: eco2-src kit
+	$(call LP_MAKE,lpbase) engine
+lpbase-engine: eco2-src kit
+	$(call LP_MAKE,lpbase) engine-route
