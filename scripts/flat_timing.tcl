@@ -14,7 +14,7 @@ if {$step eq "top_wires"} {
   source flow/config_$design.tcl
   read_db $build/6_place.odb
   read_libraries
-  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  source $wire_rc_file
   set_extraction_model
   set_routing_layers -signal $signal_layers -clock $signal_layers
   global_route -allow_congestion

@@ -47,11 +47,11 @@ foreach side {max min} {
 # Load the layout at one corner
 read_db $build/final.odb
 read_libraries
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+source $wire_rc_file
 set_extraction_model
 
 # Extract as the flow does, and scale the capacitance to the corner
-set rules [expr {[info exists ::env(EXTRACTION_RULES)] ? $::env(EXTRACTION_RULES) : "$kit/rcx_patterns.rules"}]
+set rules [expr {[info exists ::env(EXTRACTION_RULES)] ? $::env(EXTRACTION_RULES) : $extraction_rules}]
 extract_parasitics -ext_model_file $rules
 set nominal $out_dir/${mode}_${corner}_nominal.spef
 write_spef $nominal
