@@ -230,6 +230,7 @@ include eco/eco.mk
 # Functional ECO of both levels, release 1.1
 include eco/eco2.mk
 include scripts/proofs.mk
+include scripts/power_groups.mk
 include lp/lp.mk
 
 FORCE:
