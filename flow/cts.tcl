@@ -42,8 +42,12 @@ puts "cts: [llength $sram_clocks] SRAM clock pins taken off the register tree"
 # Build the register tree
 # The fanout limit of 8 binds the leaves, and the skew bound keeps the tree
 # from spending skew on data paths.
+set cts_options {}
+if {[info exists cts_sink_buffers]} {
+  lappend cts_options -sink_clustering_buffer $cts_sink_buffers
+}
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew \
-  -buf_list $cts_buffers -root_buf $cts_root_buffer
+  -buf_list $cts_buffers -root_buf $cts_root_buffer {*}$cts_options
 
 # Place a clock buffer and wire it
 proc clock_buffer {name location input output {master ""}} {
