@@ -63,7 +63,7 @@
       "+test=registers +cases=build/lp/src/tests/cases",
       "+test=reset_core +cases=build/lp/src/tests/cases",
       "+test=reset_ahb +cases=build/lp/src/tests/cases",
-      "+test=stream +case=workload_small +control=41 +cases=build/lp/src/tests/cases",
+      "+test=stream +case=credit_stall +control=31 +cases=build/lp/src/tests/cases",
       "+test=carry +cases=build/lp/src/tests/cases"
     ]
   },
