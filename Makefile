@@ -231,6 +231,7 @@ include eco/eco.mk
 include eco/eco2.mk
 include scripts/proofs.mk
 include scripts/power_groups.mk
+include scripts/power_estimate.mk
 include lp/lp.mk
 
 FORCE:
