@@ -5,7 +5,8 @@
 # Routed levels and their extraction rules
 # The hand-off takes the kit-update ECO levels, in the folders t1_engine and
 # hinterland_t1, the functional ECO levels of release 1.1 in folders of their
-# own names, and the derived kit's rules. To hand off the frozen levels, give
+# own names, the low-power levels of release 1.2 in theirs, and the derived
+# kit's rules. To hand off the frozen levels, give
 # their folders and the kit's own rules, $(KIT)/rcx_patterns.rules, and
 # HANDOFF_LEVELS="t1_engine hinterland_t1". The levels are read as they stand
 # and never rebuilt from here. HANDOFF_RUN names the run in the manifest.
@@ -13,24 +14,31 @@ HANDOFF_ENGINE ?= $(BUILD)/t1_engine_eco
 HANDOFF_TOP ?= $(BUILD)/hinterland_t1_eco
 HANDOFF_ENGINE_ECO2 ?= $(BUILD)/t1_engine_eco2
 HANDOFF_TOP_ECO2 ?= $(BUILD)/hinterland_t1_eco2
+HANDOFF_ENGINE_LP ?= build/lp/flow/t1_engine
+HANDOFF_TOP_LP ?= build/lp/flow/hinterland_t1
 HANDOFF_RCX ?= build/kit/rcx_patterns.rules
 HANDOFF_RUN ?=
 HANDOFF_OUT := build/handoff
 HANDOFF_LOGS := $(HANDOFF_OUT)/logs
 HANDOFF_MODES := func shift
-HANDOFF_LEVELS ?= t1_engine hinterland_t1 t1_engine_eco2 hinterland_t1_eco2
+HANDOFF_LEVELS ?= t1_engine hinterland_t1 t1_engine_eco2 hinterland_t1_eco2 t1_engine_lp hinterland_t1_lp
 HANDOFF_SOURCE_t1_engine = $(HANDOFF_ENGINE)
 HANDOFF_SOURCE_hinterland_t1 = $(HANDOFF_TOP)
 HANDOFF_SOURCE_t1_engine_eco2 = $(HANDOFF_ENGINE_ECO2)
 HANDOFF_SOURCE_hinterland_t1_eco2 = $(HANDOFF_TOP_ECO2)
+HANDOFF_SOURCE_t1_engine_lp = $(HANDOFF_ENGINE_LP)
+HANDOFF_SOURCE_hinterland_t1_lp = $(HANDOFF_TOP_LP)
 
 # Design in each folder, and the engine folder that each top reads
 HANDOFF_DESIGN_t1_engine := t1_engine
 HANDOFF_DESIGN_hinterland_t1 := hinterland_t1
 HANDOFF_DESIGN_t1_engine_eco2 := t1_engine
 HANDOFF_DESIGN_hinterland_t1_eco2 := hinterland_t1
+HANDOFF_DESIGN_t1_engine_lp := t1_engine
+HANDOFF_DESIGN_hinterland_t1_lp := hinterland_t1
 HANDOFF_ENGINE_OF_hinterland_t1 := t1_engine
 HANDOFF_ENGINE_OF_hinterland_t1_eco2 := t1_engine_eco2
+HANDOFF_ENGINE_OF_hinterland_t1_lp := t1_engine_lp
 
 # The top is modelled against the engine's views of the same corner
 engine_libs = $(foreach corner,$(CORNERS),$(HANDOFF_OUT)/$(1)/t1_engine_$(corner).lib)
