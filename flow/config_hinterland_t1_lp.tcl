@@ -1,9 +1,9 @@
 # Low-power top settings
 
 # Clock tree
-# Leaves of eight sinks are driven by sg13g2_buf_2 or buf_4, as in the
-# engine, in place of the released tree's buf_8 at most leaves.
-set cts_sink_buffers {sg13g2_buf_2 sg13g2_buf_4}
+# The top keeps the released leaves. With sg13g2_buf_2 and buf_4 leaves, as in
+# the engine, one port register's clock came 0.505 ns after the mean of the
+# port registers, over sign-off's port skew bound of 0.5 ns, for 0.2 mW less.
 
 # Detailed routing
 # With 10% more wire capacitance, the repair's nominal reading was 0.38 ns
