@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Whole sign-off of the frozen, kit-update and functional ECO levels
+# Whole sign-off of the frozen, kit-update, functional ECO and low-power levels
 set -u
 cd "$(dirname "$0")/.."
 
@@ -181,21 +181,29 @@ step top_eco_layout "" make eco-top eco-top-gds
 step engine_eco2_layout "" make eco2-src eco2-synth eco2-engine eco2-engine-gds eco2-engine-handoff
 step top_eco2_layout "" make eco2-top eco2-top-gds
 
+# Low-power levels
+# Both are laid out again from release 1.1.1's sources with the power patch,
+# on the derived kit.
+step lp_layout "" make lp-src lp-engine lp-top
+
 # Sign-offs in two lanes, and the strict antenna deck beside them
 # An engine's sign-off at -j 6 held up to 13 GB when run alone, and each
 # strict antenna run holds up to 4 GB on one core for half an hour to an hour.
 # Two sign-offs and two antenna runs take 14 of the 15 cores and about 34 GB.
 # A third sign-off beside them would ask for 20 cores and, with three engines,
-# about 47 GB, so the functional ECO's pair follows the frozen engine in the
-# first lane. Each top's sign-off reads its engine's report, so the frozen top
-# waits in the second lane for the frozen engine.
+# about 47 GB, so the engines follow each other in the first lane and the
+# tops in the second. Each top's sign-off reads its engine's report, so it
+# waits for that engine. The low-power top comes last in the first lane,
+# which then ends about when the second does.
 (
   run_step engine_signoff build/signoff/t1_engine signoff run signoff/t1_engine.toml -j "$cores" "${bars[@]}" \
     --out build/signoff/t1_engine
   run_step engine_eco2_signoff build/signoff/t1_engine_eco2 signoff run signoff/t1_engine_eco2.toml -j "$cores" "${bars[@]}" \
     --out build/signoff/t1_engine_eco2
-  run_step top_eco2_signoff build/signoff/hinterland_t1_eco2 signoff run signoff/hinterland_t1_eco2.toml -j "$cores" \
-    "${bars[@]}" --out build/signoff/hinterland_t1_eco2
+  run_step engine_lp_signoff build/signoff/t1_engine_lp signoff run signoff/t1_engine_lp.toml -j "$cores" "${bars[@]}" \
+    --out build/signoff/t1_engine_lp
+  run_step top_lp_signoff build/signoff/hinterland_t1_lp signoff run signoff/hinterland_t1_lp.toml -j "$cores" \
+    "${bars[@]}" --out build/signoff/hinterland_t1_lp
 ) &
 (
   run_step engine_eco_signoff build/signoff/t1_engine_eco signoff run signoff/t1_engine_eco.toml -j "$cores" "${bars[@]}" \
@@ -205,6 +213,9 @@ step top_eco2_layout "" make eco2-top eco2-top-gds
     --out build/signoff/hinterland_t1
   run_step top_eco_signoff build/signoff/hinterland_t1_eco signoff run signoff/hinterland_t1_eco.toml -j "$cores" "${bars[@]}" \
     --out build/signoff/hinterland_t1_eco
+  wait_for engine_eco2_signoff
+  run_step top_eco2_signoff build/signoff/hinterland_t1_eco2 signoff run signoff/hinterland_t1_eco2.toml -j "$cores" \
+    "${bars[@]}" --out build/signoff/hinterland_t1_eco2
 ) &
 (
   run_step antenna_strict build/antenna_strict/top make check-antenna-strict
@@ -215,10 +226,13 @@ step top_eco2_layout "" make eco2-top eco2-top-gds
   run_step antenna_strict_fault build/antenna_strict/fault make check-antenna-strict-fault
   run_step eco2_antenna_strict build/antenna_strict_eco2/top make check-antenna-strict \
     ANTENNA_GDS=build/flow/hinterland_t1_eco2/final.gds ANTENNA_STRICT=build/antenna_strict_eco2
+  run_step lp_antenna_strict build/antenna_strict_lp/top make check-antenna-strict \
+    ANTENNA_GDS=build/lp/flow/hinterland_t1/final.gds ANTENNA_STRICT=build/antenna_strict_lp
 ) &
 wait
 count engine_signoff top_signoff engine_eco_signoff top_eco_signoff engine_eco2_signoff top_eco2_signoff \
-  antenna_strict eco_antenna_strict eco2_antenna_strict antenna_strict_fault
+  engine_lp_signoff top_lp_signoff antenna_strict eco_antenna_strict eco2_antenna_strict lp_antenna_strict \
+  antenna_strict_fault
 
 # Own checks of the frozen levels
 # Flat timing reads the top's routed netlist with sign-off's extraction of it.
@@ -288,7 +302,36 @@ step eco2_current build/checks_eco2/current make check-current $ECO2_LEVELS
 step eco2_top_floorplan build/checks_eco2/top_floorplan make check-top-floorplan TOP_FLOORPLAN_DB=$ECO2_TOP/final.odb \
   CHECKS=build/checks_eco2
 
-# Hand-off views of the kit-update and functional ECO levels
+# Own checks of the low-power levels
+# The same checks read the derivative's layouts, netlists and sign-off
+# reports, and the four-state run also takes its patched RTL. Its floorplan
+# and scan targets and its flat timing read the derived kit, as its flow does.
+LP_ENGINE=build/lp/flow/t1_engine
+LP_TOP=build/lp/flow/hinterland_t1
+LP_ENGINE_SIGNOFF=build/signoff/t1_engine_lp
+LP_TOP_SIGNOFF=build/signoff/hinterland_t1_lp
+LP_LEVELS="SIGNOFF_t1_engine=$LP_ENGINE_SIGNOFF SIGNOFF_hinterland_t1=$LP_TOP_SIGNOFF \
+  ROUTED_t1_engine=$LP_ENGINE/final ROUTED_hinterland_t1=$LP_TOP/final CHECKS=build/checks_lp"
+LP_FLAT="FLAT=build/flat_lp FLAT_ENGINE_NETLIST=$LP_ENGINE/final.v FLAT_ENGINE_DEF=$LP_ENGINE/final.def \
+  FLAT_ENGINE_SIGNOFF=$LP_ENGINE_SIGNOFF FLAT_TOP_NETLIST=$LP_TOP/final.v \
+  FLAT_TOP_SPEF_slow=$LP_TOP_SIGNOFF/parasitics/slow_1p08V_125C.spef \
+  FLAT_TOP_SPEF_fast=$LP_TOP_SIGNOFF/parasitics/fast_1p32V_m40C.spef"
+LP_NETLISTS="ENGINE_NETLIST=$PWD/$LP_ENGINE/final.v TOP_NETLIST=$PWD/$LP_TOP/final.v"
+LP_RTL="DESIGN_FILES=$(python3 -c 'import json; print(" ".join(json.load(open("designs/hinterland_t1_lp.json"))["files"]))')"
+step lp_credit_stall build/credit_stall make -C tests/credit_stall all
+step lp_floorplan "" make VARIANT=lp check-floorplan
+step lp_banned "" python3 scripts/count_banned.py $LP_ENGINE/final.def $LP_TOP/final.def
+step lp_power_sources "" make VARIANT=lp check-power-sources POWER_SOURCES_CONFIG=signoff/hinterland_t1_lp.toml
+step lp_flat_timing build/flat_lp make VARIANT=lp flat-timing $LP_FLAT
+step lp_scan_shift build/sim/scan_lp make -C tests/scan engine top $LP_NETLISTS SIM_BUILD=$PWD/build/sim/scan_lp
+step lp_reset_four_state build/sim/xreset_lp make -C tests/xreset rtl netlist $LP_NETLISTS "$LP_RTL" \
+  SIM_BUILD=$PWD/build/sim/xreset_lp
+step lp_ir_sum "" make check-ir-sum $LP_LEVELS
+step lp_current build/checks_lp/current make check-current $LP_LEVELS
+step lp_top_floorplan build/checks_lp/top_floorplan make check-top-floorplan TOP_FLOORPLAN_DB=$LP_TOP/final.odb \
+  CHECKS=build/checks_lp
+
+# Hand-off views of the kit-update, functional ECO and low-power levels
 step handoff build/handoff make handoff
 
 # Bad inputs that the own checks must catch
