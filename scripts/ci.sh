@@ -65,12 +65,32 @@ step eco2_mq_lane make -C build/eco2/src/tests/unit/mq_lane all
 step signoff_engine_eco2_function signoff run signoff/t1_engine_eco2.toml --only lock,design,bench,coverage,mutants \
   --out build/ci/signoff/t1_engine_eco2
 
+# Low-power derivative: the power patch applies to a copy, the unit benches
+# of the units that it changes run on that copy, and sign-off of its sources
+# and bench, which reads the derived kit's Liberty. The top's RTL is release
+# 1.1.1's, and the engine's run takes the bench through the whole derivative,
+# so only the engine's run is here. make signoff runs both.
+LP_SRC=$PWD/build/lp/src
+step lp_sources make lp-src kit
+step lp_unit_engine env OUT=$PWD/build/ci/lp_units/engine $LP_SRC/tests/unit/engine/run.sh all
+step lp_unit_raw_lane $LP_SRC/tests/unit/raw_lane/run.sh all
+step lp_unit_seg $LP_SRC/tests/unit/seg/run.sh all
+step lp_unit_mq_lane make -C $LP_SRC/tests/unit/mq_lane all
+step lp_credit_stall make -C tests/credit_stall all
+step signoff_engine_lp_function signoff run signoff/t1_engine_lp.toml --only lock,design,bench,coverage,mutants \
+  --out build/ci/signoff/t1_engine_lp
+
 # Engine through placement, its equivalence, and both levels' constraints
 step place_engine make ci-place
 step equivalence_engine make ci-equivalence
 step place_top make early-defs
 step early_engine signoff run signoff/t1_engine.toml --early build/flow/t1_engine/5_scan_stitch.def --out build/ci/early/t1_engine
 step early_top signoff run signoff/hinterland_t1.toml -D views=views --early build/flow/hinterland_t1/5_scan_stitch.def --out build/ci/early/hinterland_t1
+
+# Low-power engine through placement on the derived kit, and its early sign-off
+step place_engine_lp make lp-engine-place
+step early_engine_lp signoff run signoff/t1_engine_lp.toml --early build/lp/flow/t1_engine/5_scan_stitch.def \
+  --out build/ci/early/t1_engine_lp
 
 # Floorplan and scan targets, and a bad input that they must catch
 step floorplan make check-floorplan
