@@ -1,6 +1,6 @@
 # Low-power derivative, release 1.2
 
-.PHONY: lp lp-src lp-engine lp-engine-place lp-top lp-top-place lpbase-engine lpbase-engine-place
+.PHONY: lp lp-src lp-engine lp-engine-place lp-top lp-top-place lpbase-engine lpbase-engine-place lpbase-power
 
 # Patched sources
 # Release 1.1.1's sources are the frozen RTL with the functional ECO's patch.
@@ -44,3 +44,13 @@ lpbase-engine-place: eco2-src kit
 	$(call LP_MAKE,lpbase) engine
 lpbase-engine: eco2-src kit
 	$(call LP_MAKE,lpbase) engine-route
+
+# Workload power of release 1.1.1's engine on the derivative's flow
+# Sign-off's power check reads that layout with the derivative's settings and
+# release 1.1.1's design, whose bench gives the activity.
+LPBASE_SIGNOFF := build/signoff/t1_engine_lpbase
+lpbase-power: lpbase-engine
+	@mkdir -p build/lpbase
+	@sed -e 's#^design = .*#design = "designs/t1_engine_eco2.json"#' \
+	  -e 's#^layout = .*#layout = "build/lpbase/flow/t1_engine"#' signoff/t1_engine_lp.toml > build/lpbase/t1_engine_lpbase.toml
+	signoff run build/lpbase/t1_engine_lpbase.toml --only power,slack -j 4 --out $(LPBASE_SIGNOFF)

@@ -209,5 +209,36 @@ out, as in sign-off.
 Released RTL with the derivative's flow
 =======================================
 
-The grouping of the released RTL laid out with the derivative's flow follows in this
-section.
+``make lpbase-power`` lays out release 1.1.1's engine RTL, unchanged, with the
+derivative's flow on the updated kit (``build/lpbase/flow``), and runs sign-off's power
+and slack checks on it with the derivative's configuration and release 1.1.1's design
+and bench. The flow differs from the released one in synthesis with a weight on power,
+which gives one gate to each enable group, and in clock tree leaves of sg13g2_buf_2 or
+sg13g2_buf_4. That layout met timing (setup +0.168 ns at the slow corner, hold +0.060 ns
+at the fast one) and drew 22.45 mW over the workload, 8.98 mW less than the released
+engine without any change of RTL. ``scripts/power_groups.py`` then split the table as
+above.
+
+========================================== ================= ================= ==========
+engine group                               release 1.1.1     released RTL,     change
+                                                             derivative flow
+========================================== ================= ================= ==========
+clock tree buffers clocked in every cycle  579, 10.61 mW     421, 5.96 mW      -4.65 mW
+buffers behind clock gates                 1,670, 1.14 mW    1,856, 0.83 mW    -0.31 mW
+clock gates                                1,587, 3.72 mW    282, 0.68 mW      -3.04 mW
+flops clocked in every cycle               1,598, 8.46 mW    1,485, 7.87 mW    -0.59 mW
+other flops                                7,558, 2.62 mW    7,665, 2.47 mW    -0.15 mW
+SRAMs                                      5, 3.07 mW        5, 3.07 mW        0.00 mW
+other logic                                107,894, 1.81 mW  111,142, 1.58 mW  -0.23 mW
+sum                                        31.43 mW          22.45 mW          -8.98 mW
+========================================== ================= ================= ==========
+
+The 282 gates sit on 224 enable nets, all on the always-on tree, which ends at 282 gate
+clock pins, 1,485 flops and 5 SRAMs instead of 1,587, 1,598 and 5. Its buffers are 234
+sg13g2_buf_4, 113 sg13g2_buf_8 and 74 sg13g2_buf_2, against 212, 342 and 25. The gate
+grouping and the leaf sizes together give 8.0 mW in the tree and the gates, twice the
+plan's 5 mW for those two measures, because fewer gate clock pins also take away the
+always-on buffers that fed them. The flops clocked in every cycle are almost unchanged,
+which leaves the RTL measures their full share. The derivative's own layouts and their
+figures are in the run record *Low-power derivative layouts*.
+
