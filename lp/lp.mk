@@ -1,6 +1,6 @@
 # Low-power derivative, release 1.2
 
-.PHONY: lp lp-src lp-engine lp-engine-place lp-top lp-top-place lpbase-engine lpbase-engine-place lpbase-power
+.PHONY: lp-lane-rate lp lp-src lp-engine lp-engine-place lp-top lp-top-place lpbase-engine lpbase-engine-place lpbase-power
 
 # Patched sources
 # Release 1.1.1's sources are the frozen RTL with the functional ECO's patch.
@@ -9,11 +9,11 @@
 LP_SRC := build/lp/src
 LP_PATCH := lp/lp.patch
 
-build/lp/src.inputs: $(ECO2_PATCH) $(LP_PATCH) $(ECO2_SOURCES) FORCE
+build/lp/src.inputs: $(ECO2_PATCH) $(LP_PATCH) $(ECO2_SOURCES) $(wildcard tools/*) design.json FORCE
 	$(call stamp,patch)
 $(LP_SRC)/patched: build/lp/src.inputs
 	@rm -rf $(LP_SRC) && mkdir -p $(LP_SRC)
-	@cp -r rtl tb tests model $(LP_SRC)/
+	@cp -r rtl tb tests model tools design.json $(LP_SRC)/
 	@patch -d $(LP_SRC) -p1 --no-backup-if-mismatch --quiet < $(ECO2_PATCH) \
 	  || { echo "lp: $(ECO2_PATCH) does not apply"; exit 1; }
 	@if [ -s $(LP_PATCH) ]; then \
@@ -23,6 +23,12 @@ $(LP_SRC)/patched: build/lp/src.inputs
 	@touch $@
 
 lp-src: $(LP_SRC)/patched
+
+# Raw lane rate on the patched copy
+# The copy holds the make includes and the top's design description, so the
+# test reads the patched raw lanes.
+lp-lane-rate: lp-src
+	@$(MAKE) --no-print-directory -C $(LP_SRC)/tests/lane_rate all SIM_BUILD=$(CURDIR)/build/lp/lane_rate
 
 # Layout of a derivative
 # Each runs the released rules again in a make of its own, which takes the

@@ -77,6 +77,7 @@ step lp_unit_raw_lane $LP_SRC/tests/unit/raw_lane/run.sh all
 step lp_unit_seg $LP_SRC/tests/unit/seg/run.sh all
 step lp_unit_mq_lane make -C $LP_SRC/tests/unit/mq_lane all
 step lp_credit_stall make -C tests/credit_stall all
+step lp_lane_rate make lp-lane-rate
 step signoff_engine_lp_function signoff run signoff/t1_engine_lp.toml --only lock,design,bench,coverage,mutants \
   --out build/ci/signoff/t1_engine_lp
 
