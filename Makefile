@@ -233,6 +233,7 @@ include scripts/proofs.mk
 include scripts/power_groups.mk
 include scripts/power_estimate.mk
 include lp/lp.mk
+include scripts/proofs_lp.mk
 
 FORCE:
 
