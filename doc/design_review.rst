@@ -233,3 +233,71 @@ unit tests.
      - low
      - The statement names it; release 1.0.1 takes the same cycle.
      - Bench throughput figures of the new levels.
+
+Low-power derivative review
+===========================
+
+The plan's section on the low-power derivative of release 1.2 was reviewed once before
+design work, from the requirements and the plan alone. The specification's *Low-power
+derivative* holds the fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - sg13g2_slgcp_1, the kit's only clock gate, reaches the 150 ps clock slew limit at
+       about 35 fF at the typical corner (167 ps at 39 fF). Eight read-data flops at the
+       SRAM pins load it with 36 fF (12.5 fF of wire and 23.5 fF of clock pins), so a gate
+       that drives its flops directly fails sign-off's clock check.
+     - high
+     - Every gate drives a buffer tree sized to its load (sg13g2_buf_2 stays under 150 ps
+       up to about 69 fF). The gain is counted from fewer gates on the always-on tree, not
+       from removing the buffers behind them.
+     - Sign-off's clock check on ``t1_engine_lp`` and ``hinterland_t1_lp``; the counts
+       of gates, buffers behind gates and always-on buffers in the run records *Workload
+       power by clock group, release 1.1.1 baseline* and *Low-power derivative layouts*.
+   * - L2
+     - The first budget took its groups from the frozen engine on the old wire
+       capacitance, and its gains added up to 24.9 mW against the 25.0 mW target. On
+       ``t1_engine_eco2`` the buffers behind gates draw only 1.1 mW, because they toggle
+       only while their gate is open, and the always-on tree draws 10.4 mW.
+     - high
+     - The baseline is release 1.1.1 on the updated kit. The gains are counted without
+       overlap (about 7.5 mW an engine and 1 mW in the top), the margin of about 1 mW an
+       engine is stated, and the first trial layout must show at least 4 mW.
+     - The run record *Workload power by clock group, release 1.1.1 baseline*;
+       ``make power-estimate`` on the clock-tree database of each trial; sign-off's power
+       check.
+   * - L3
+     - With every output credit out at the end of a block (``cf_ready`` low), a drain
+       whose branch gate closes a cycle after its last beat never counts the credits that
+       come back. The next block on that engine sends no beat, and the in-order merge
+       waits forever.
+     - high
+     - A branch gate closes only over registers that its unit alone loads. A register
+       loaded from another unit, such as a credit counter or a notice from the
+       sequencer, stays on its own gate under the always-on tree. Only the raw lanes get
+       a branch gate, and the drain none.
+     - The credit stall bench (``tests/credit_stall``), which holds ``cf_ready`` low
+       across the ends of engine 0's blocks and then sends the next block, and fails on
+       the derivative with the drain's credit count behind a branch gate.
+       ``stream +case=credit_stall +control=31`` on both new levels, which holds an
+       engine's beats in the merge across the end of its block and then sends it a
+       second block. It fails on release 1.1.1 with a planted fault that keeps the
+       drain's credit count from counting returned credits.
+   * - L4
+     - The equivalence miter starts from zero with the SRAMs cut out, so ``A_DOUT`` is a
+       free input. In cycle 0 there is no read and ``A_DOUT`` is nonzero. Release 1.1.1's
+       capture flops load it and the derivative's do not, so the outputs differ in cycle
+       1.
+     - medium
+     - The proofs assume that ``A_DOUT`` changes only after an access with ``A_MEN`` and
+       ``A_REN`` high, as the macro's model does, and compare outputs in the cycles where
+       they are valid. The capture enable is ``A_MEN`` and ``A_REN`` together.
+     - ``make prove-lp``, each proof seen to fail on a planted wrong enable.

@@ -1167,3 +1167,342 @@ start equal to the final layout would compare a layout with itself. Judged from 
 frozen top, the check sees the kit update's changes and nothing more. The stricter rule
 for the top, no cell changed or moved and the clock tree kept, is that of ``make
 check-eco2 ECO_LEVEL=hinterland_t1``, and the banned-cell count stays its own check.
+
+Low-power derivative
+====================
+
+Release 1.2 is a low-power derivative of release 1.1.1 with the same function. It adds
+two levels, ``t1_engine_lp``, which is placed four times as ``u_engine0`` to
+``u_engine3``, and ``hinterland_t1_lp``. The power changes are a patch,
+``lp/lp.patch``, which ``make lp-src`` applies to a copy of release 1.1.1's sources (the
+frozen RTL with ``eco/eco2.patch``) in ``build/lp/src``. The design descriptions
+``designs/t1_engine_lp.json`` and ``designs/hinterland_t1_lp.json`` read that copy, so
+the engine is still the module ``t1_engine`` and the top's RTL is release 1.1.1's. The
+released levels keep building from ``rtl/`` and ``build/eco2/src`` as before.
+
+You build the new levels with ``make lp-engine`` and ``make lp-top`` (or ``make lp`` for
+both), which run the released flow again with ``VARIANT=lp`` in ``build/lp/flow``. The
+settings of ``flow/config_t1_engine_lp.tcl`` and ``flow/config_hinterland_t1_lp.tcl``
+apply on top of the released ones. ``make lpbase-engine`` lays out release 1.1.1's engine with the same
+flow in ``build/lpbase/flow``, which tells the flow's gain from that of the RTL.
+
+What stays
+----------
+
+The derivative keeps the ports, the pin sides and pin order, the outlines (the locked
+die-area goals), the 20 SRAMs and their columns, the engine row and its channels, the
+clocks, the modes, the port budgets, the latency, the IR-drop shares, the routing layers
+and the scan chains of release 1.1.1. Synthesis, power grid, placement, clock tree,
+routing, fill, GDS and hand-off views are rebuilt. Because the derivative's netlist
+differs in area from the frozen one, the engine's floorplan stage accepts a start
+utilization within 4 points of 53% in the frozen core, where the released flow accepts 1.
+
+The derivative is built on the updated kit from synthesis on. ``make kit`` derives it in
+``build/kit`` from the installed kit: a Liberty for each corner without sg13g2_buf_16,
+sg13g2_inv_16, sg13g2_mux4_1 and sg13g2_dlygate4sd1_1, and wire values with 10% more
+capacitance on Metal1 to TopMetal1. Placement's estimates, repair and extraction all
+read the higher capacitance, and sign-off of both new levels reads the derived Liberty
+and extraction rules at every corner.
+
+Power measures
+--------------
+
+The measures below were planned from release 1.1.1's power by clock group (run record
+*Workload power by clock group, release 1.1.1 baseline*). Their gains are the plan's
+estimates, counted without overlap and largest first.
+
+=================== ================================ ==================================== ========
+measure             where                            enable or setting                    gain
+=================== ================================ ==================================== ========
+one gate for each   synthesis of both levels, with   a single gate for each enable group  about
+enable group        a weight on power                in place of one for every four or    4 mW
+                                                     five flops, and a buffer tree behind
+                                                     it that the clock tree sizes to its
+                                                     load
+read-data capture   ``rdata`` of every               ``read_access``, a register loaded   about
+                    ``t1_sram_256x64``, 64 flops at  with ``req`` and not ``we``, which   1 mW
+                    each of the five SRAMs           are ``A_MEN`` and ``A_REN`` high
+event enables       the registers in the table below the event that changes each one      about
+                                                                                          1 mW
+leaf buffers        clock tree of both levels        sg13g2_buf_2 or sg13g2_buf_4 drives  about
+                                                     each leaf of eight sinks, in place   1 mW
+                                                     of sg13g2_buf_8
+branch gates        ``u_raw_lane0`` and              ``busy``, set while the lane has a   about
+                    ``u_raw_lane1``                  pass                                 0.5 mW
+=================== ================================ ==================================== ========
+
+Together they save about 7.5 mW an engine, to about 24 mW. The top's RTL is unchanged,
+and the same gate grouping and leaf buffers save about 1 mW there, to about 6.8 mW. The
+capture flops stay at the SRAM pins. Their enable comes straight from a register, so
+that synthesis makes it a clock gate and not a multiplexer in front of the data pins, and
+the flops load in the cycle after a read, when the macro's output has changed.
+
+Registers that were loaded in every cycle and change only on an event take that event as
+their enable. The segment readers are ``u_seg_store.g_reader[0]`` to ``g_reader[2]``
+(``u_reader``). Where one enable for each bit or entry would be too narrow for a gate, the
+whole register loads on any of the events, and the changed bits are written through a
+mask.
+
+======================= =========================================== ============================================
+unit                    registers                                   loaded when
+======================= =========================================== ============================================
+``u_writer``            ``word``, ``word_last``                     ``in_valid``
+``u_writer``            ``wr_addr``, ``wr_data``                    a segment word arrives (``is_segment``)
+``u_writer``            ``part_low``, ``part_mid``,                 a pass-length word arrives (``is_length``)
+                        ``part_high``, ``part_slot``
+``u_writer``            ``word_total``, ``total_slot``              ``part_valid``
+``u_writer``            ``in_word_credit_count``                    ``seg_release``
+segment readers         ``write_pointer``, ``read_pointer``,        a FIFO write or a move
+                        ``fifo_count``
+segment readers         ``window``, ``window_count``,               ``seg_start``, a consume, or a window that
+                        ``win_valid``, ``remaining``,               holds fewer than four bytes (``head_offset``
+                        ``head_offset``                             only with ``head_valid``)
+``u_seq``               ``plen_held``                               the looked-up length is not yet fresh, or
+                                                                    differs from the one held
+``u_seq``               ``stripe_passes``, the whole table          a lane's ``stripe_done`` or
+                                                                    ``drain_stripe_done``
+``u_seq``               ``sum_bits``, the whole word                any ``sig_set`` (cleared when a block's
+                                                                    first pass is issued)
+``u_banks``             ``bank_stage1`` to ``bank_stage3``          a read requested, then a read in the stage
+                                                                    before
+``u_mq_lane``           ``plan_c``, ``plan_r``, ``sc_c``, ``xor_c`` ``execute``, ``load_single``,
+                                                                    ``load_double`` or ``plan_refresh``
+``u_mq_lane``           ``above_sig``, ``above_sign``               ``execute`` or a stripe entry (``K_ENTER``)
+``u_mq_lane``           ``local_sum``                               a decode in ``K_ZC`` or ``K_U2``
+``u_mq_lane.u_decoder`` ``stream``, ``stream_count``,               INITDEC's load, a decode, or a chunk taken
+                        ``mark_depth``
+both raw lanes          ``bit_buffer``, ``bit_count``               a column (``go``) or a chunk taken
+both raw lanes          ``bk_word``                                 a bank write-back or read is loaded
+``u_raw_lane0``         ``stripe_summary``                          ``GROUP_START`` or ``COLUMNS``
+``u_raw_lane0``         ``line_sig``, each 16-column group          a column or a skip in that group
+``u_raw_lane0``         ``new_groups``, ``sig_set_idx``             a new significant sample
+======================= =========================================== ============================================
+
+``plan_refresh`` is a register set by a step, a window load, a window reset, a command or
+a stripe entry, so the MQ lane's plan is formed again in the cycle after each of them.
+The MQ lane's enables leave out the current decision. A gate's enable must arrive ahead
+of the tree behind the gate, and the decision ends the symbol loop, so ``above_sig``,
+``above_sign`` and ``local_sum`` load on every step that could change them and take the
+decision through the mask. ``mark_depth`` may keep a stale value while the mark queue is
+empty, because it is read only while a mark is queued.
+
+Branch gates
+------------
+
+Each raw lane has a branch gate, ``u_branch_gate``, a ``t1_clock_gate`` whose output
+``lane_clk`` clocks the registers that load in the steps of the lane's own pass
+(``STRIPE_WAIT``, ``GROUP_START`` and ``COLUMNS``) from the lane's own registers. The
+gates that synthesis infers for those registers lie behind it, which makes two levels of
+gating. The enable is ``busy``, a register on ``core_clk``. The command that starts a
+pass sets it, one cycle before the first load behind the gate in ``STRIPE_WAIT``, and it
+clears as the lane leaves ``PASS_END``. An assertion in the lane checks that no step
+that loads a register behind the gate falls in a cycle with ``busy`` low.
+
+The engine's reset clears ``busy`` asynchronously, so the branch gates close at once in
+a core reset and stay closed until each lane takes its next command. The lane's state and
+the registers behind the gate that have a reset (``column`` and ``sig_set``) are reset
+without a clock edge. The other registers behind the gate have no reset, as in release
+1.1.1.
+
+The test enable of every gate, branch gates included, takes ``scan_en``. The branch gates
+get it through the engine's ``scan_en`` port, and the scan step ties the inferred gates'
+test enables to it. In shift both levels of gates are open whatever ``busy`` holds, so
+every flop is clocked at every shift edge.
+
+A branch gate closes only over registers that its unit alone loads (review finding L3).
+A register that another unit loads, at a time that the unit does not choose, stays on
+``core_clk`` with a gate of its own under the always-on tree. In the raw lanes these
+include the state, ``busy``, the pass parameters, the bank request and ``bk_word``, the
+fetch and queue registers, the bit buffer, ``new_groups`` and ``stripe_summary``. A register of that kind
+behind a closed gate would miss its input. The drain's output credit count, for example,
+counts credits that the merge returns after the block's last beat, and a drain with a
+branch gate would then send no beat of its next block. The drain therefore has no branch
+gate, and neither have the MQ lane, the sequencer, the writer and the stores.
+
+Power targets
+-------------
+
+Sign-off's power check measures the workload power of each new level at the typical
+corner (1.20 V, 25 C), with the activity of the bench's workload run. The locked goals
+are at most 25.0 mW for ``t1_engine_lp`` and at most 107.0 mW for ``hinterland_t1_lp``
+(four engines at 25 mW and 7 mW of top logic), about a fifth below release 1.1.1. Every
+other limit is release 1.1.1's.
+
+The estimate leaves about 1 mW of margin an engine, so the first trial layout must show
+at least 4 mW of the gain before the rest of the work goes on. ``make power-estimate``
+estimates the workload power of a trial from its clock-tree database
+(``POWER_LEVEL=t1_engine_lp`` reads ``build/lp/flow/t1_engine/7_cts.odb``) in about three
+minutes.
+
+Verification of the derivative
+------------------------------
+
+The locked testbench runs on the patched copy. Sign-off allows at most 12 bench runs, so
+both new levels list ``stream +case=credit_stall +control=31`` in place of ``stream
++case=workload_small +control=41``. The small-block workload still runs in ``workload``
+and ``backpressure``, but no longer on engine 2 alone.
+
+The credit_stall case holds an engine's output across the end of a block with every
+output credit out, and then sends a second block to the same engine, which needs the
+credits that came back meanwhile. CONTROL = 0x31 enables engines 0 and 1. ``cf_ready``
+stays high, and the in-order merge holds the engine's beats behind a 64x64 block without
+passes (1,024 beats) on the other engine. The case has three rounds. In the first a
+short block on engine 0 waits behind engine 1, in the second a zero block of four beats
+waits, and in the third engine 1 waits behind engine 0. Between the stalled block and the
+next one on the same engine, a record of 2,300 words (2,280 in the third round) that fails
+the header check holds the next block back until the merge has passed the stalled block.
+``model/gen_credit_stall.py`` writes the case into ``tests/cases``, and its ``--check``
+regenerates it and compares. The gap lengths hold for the engine's present cycle timing,
+and a change of that timing needs them found again.
+
+The locked bench keeps ``cf_ready`` high in its streaming test, so the credit stall
+bench (``make -C tests/credit_stall all``) holds it low at the top's port. With only
+engine 0 enabled it streams the ``basic`` and ``corners`` cases and drops ``cf_ready``
+five beats before a block's last beat, when the drain's last beat leaves with every
+credit out, for 2,000 cycles. It does so once with each next record held back until the
+block has left and once with the stream queued, and then with ``cf_ready`` low in random
+runs of 150 to 450 cycles around each block's end. Every beat is checked against the
+case, the drain must hold its four credits again at the end of each phase, and no beat
+for 150,000 cycles is a hang. The bench passes on release 1.1.1 and on the derivative. It
+fails, with a hang, on a copy of the derivative whose drain credit count stands behind a
+branch gate that closes one or eight cycles after the block's last beat. It reads the
+drain's credit count by name, so it runs on the RTL alone.
+
+``make lp-lane-rate`` runs the raw lane rate test on the patched copy. The branch gates
+cost the lanes no column.
+
+``make prove-lp`` runs outside CI. It proves each changed unit of the patched copy equal
+to release 1.1.1's by the miter method of ``make prove-survivors``: both copies share
+their inputs, start in reset, and a k-induction proof (SymbiYosys) shows their outputs
+equal. The units are the bank store with its SRAM wrappers, the segment store with its
+readers, the writer, the sequencer, the MQ lane with its decoder, raw lane 0 (SP passes)
+and raw lane 1 (MR passes) with their branch gates, and the drain, which is unchanged but
+now receives read data that equals release 1.1.1's only while ``bk_rvalid`` is high. The
+engine itself changes only in wiring (``scan_en`` to both raw lanes). An output that has
+a valid signal is compared only while it is valid (``bk_rdata`` with ``bk_rvalid``,
+``bk_word`` with ``bk_req``, ``sig_set_idx`` with ``sig_set``, ``wr_addr`` and
+``wr_data`` with ``wr_valid``, ``in_word_credit_count`` with ``in_word_credit``), and
+every other output in every cycle. Where a unit takes such an output from another unit,
+the derivative's copy gets a free value outside the valid cycles, so the unit proofs
+together cover every signal between the engine's units. The SRAMs are cut out of the
+miter, and their read data is assumed to change only in the cycle after an access with
+``A_MEN`` and ``A_REN`` high, as the macro's model does (review finding L4). The branch
+gate is modelled as an ideal gate, so a flop behind it loads exactly when ``busy`` or
+``scan_en`` was high before the edge, and ``scan_en`` is held at 0. Each proof also runs
+planted wrong enables, each of which must give a counterexample.
+
+All 8 proofs closed by 4-induction and all 13 planted faults gave counterexamples, in
+798 s with six runs at a time on a loaded machine. The MQ lane's proof takes most of that
+time (553 s), and the SP lane's fault that closes its branch gate in ``STRIPE_END``
+needs 9 steps and about 13 minutes. The bank and segment store proofs also passed
+without the read-data assumption, because every compared datum is captured in the cycle
+after its access. Two faults are caught at a register, not at an output: the MQ lane's
+plan fault at ``plan_c`` right after reset, and the segment store's window fault at
+``win_bytes`` in a cycle where ``win_valid`` is low. A bounded check of the MQ lane's
+outputs alone did not get past 9 steps in 15 to 30 minutes, so its output-level
+counterexample comes from the decoder fault. ``in_word_credit_count`` is an engine port
+compared only with its pulse, and the top reads it only through that pulse, which was
+read in the RTL and not proved.
+
+The scan shift simulation and the four-state reset simulation run on the routed netlists
+of both new levels in ``build/lp/flow``.
+
+Mutant survivors of the derivative
+----------------------------------
+
+Sign-off draws the mutants of both new levels from the patched copy in ``build/lp/src``,
+30 over all modules and 20 in control logic at each level. In the sign-off runs in
+``build/signoff/t1_engine_lp`` and ``build/signoff/hinterland_t1_lp``, 4 of 30 and 5 of 20
+survived at the engine and 3 of 30 and 1 of 20 at the top. None of them can be seen as a
+beat, so no case was added for them. Most are released survivors under another number,
+with the same change on a line that the power patch left as it was, so their reasons carry
+over. Engine mutants 12, 20 and 95 act on registers that the patch added or gave an
+enable.
+
+The reasons of engine mutant 97 and top mutant 27 are proved on the derivative's copy.
+``python3 tests/proofs/prove.py --rtl build/lp/src/rtl --out DIR drain_group_waiting
+mq_crossing_skip`` runs the two proofs of ``make prove-survivors`` without change, because
+the mutated lines stand at the same line numbers. The drain was proved by 1-induction in
+10 s and the MQ lane, with the derivative's enables, by 2-induction in 75 s, and each fault
+gave its counterexample.
+
+The raw lane mutants were applied by hand to copies of the patched sources, which are not
+kept, and run in the raw lane's unit bench with a trace of every lane output in the cycles
+where it is valid (write data only under its mask). Each ran with case seeds 1 to 3 (engine
+mutant 103 with seeds 1 and 2), with 30% stalls and without. The bench's sequencer changes
+the summaries of a granted stripe only by the lane's own reports, as the engine does. With
+engine mutants 12, 20, 95 and 101 and top mutant 108 the bench passed and every trace
+matched the unmutated lane's in every cycle. Counters against a copy of the original
+register showed each mutant at work (with mutant 20 or 95, ``stripe_summary`` differed in
+18,111 to 26,730 ``COLUMNS`` cycles of each run that counted it, but never in the bit that
+is read). The trace does fail on such a change. With ``new_groups_above`` loaded with every
+group at a stripe's end, the bench passes and the trace differs. Engine mutant 103 fails
+the unit bench, which reads the flag words back, on 434 words without stalls and 720 with
+them (seed 1). Every wrong bit is a refined flag, and with stalls some writes of those
+flags are dropped, which moves the lane's later bank requests. With engine mutant 109 the
+MQ lane's unit bench (``lane_quick``, ``lane_full`` and ``lane_nostall``) passed with the
+same trace, but the mutated load never happened there. That reason therefore rests on
+reading, as do those of engine mutants 5 and 13 and top mutants 9 and 21.
+
+====== ====== =================================================== ====================================================
+level  mutant change                                              why the bench does not catch it
+====== ====== =================================================== ====================================================
+engine 5      sequencer ``slot_release`` loses its reset          cannot be seen: as released engine mutant 4
+              (released engine 4)
+engine 12     raw lane 0's branch gate takes 1 in place of        cannot be seen: ``busy`` is low exactly in ``IDLE``,
+              ``busy``, so it never closes                        where every register behind the gate has its enable
+                                                                  low (each loads only in ``STRIPE_WAIT``, at a
+                                                                  group's entry or skip, or on a column); ``sig_set``,
+                                                                  which loads at every edge, takes 0 outside
+                                                                  ``COLUMNS`` and keeps the 0 it took in ``PASS_END``;
+                                                                  only the power changes
+engine 13     first stage of the engine's reset synchronizer      cannot be seen: as released engine mutant 12
+              stuck at 1 (released engine 12)
+engine 20     raw lane 0 copies the stripe's summaries into       cannot be seen: the copy is read only in
+              ``stripe_summary`` in ``STRIPE_WAIT`` and           ``COLUMNS``, for the group after the current one;
+              ``GROUP_START``, not in ``GROUP_START`` and         once a stripe is granted its summaries change only
+              ``COLUMNS``                                         by the lane's own new samples, in the current group
+                                                                  or an earlier one, so that bit is the same in the
+                                                                  copy of the last ``GROUP_START`` cycle
+engine 95     raw lane 0 copies the summaries in every state but  cannot be seen: in ``COLUMNS`` the copy holds the
+              ``GROUP_START`` and ``COLUMNS``                     summaries of the grant cycle; the only other lane
+                                                                  that reports, the MQ lane, has its last report for
+                                                                  a stripe in the summaries at least a cycle before
+                                                                  the sequencer grants that stripe to the next pass,
+                                                                  so the reason of mutant 20 holds
+engine 97     the drain sets ``group_waiting`` at every granted   cannot be seen, proved: as released engine mutant
+              plane-word read (release 1.1 draw's engine 95)      95 of the release 1.1 draw; the drain is release
+                                                                  1.1.1's
+engine 101    raw lane 0's ``STRIPE_END && writes_idle`` stuck    cannot be seen: a group enters ``new_groups`` at the
+              at 1, on released engine mutant 98's line; in       edge after its column and the summaries at the next
+              every cycle without a new sample it clears          edge, and is cleared no earlier; the groups passed
+              ``new_groups`` and takes it as                      to ``new_groups_above`` are the lane's own, already
+              ``new_groups_above``                                counted for its stripe, and those of the stripe
+                                                                  above are in the summaries before the lane leaves
+                                                                  that stripe's ``STRIPE_END`` (released top mutant
+                                                                  107)
+engine 103    raw lane 1 loads ``flag_pending_data`` at a word's  cannot be seen as a beat: the word then holds other
+              last column in every cycle of its pass but          refined flags, the only bits that raw lane 1
+              ``STRIPE_WAIT``, not only on a column (released     writes, which no pass reads after a raw pass
+              engine 100)                                         (released engine mutant 100); a write of them that
+                                                                  is not yet loaded can be dropped or made, which
+                                                                  moves only cycles
+engine 109    MQ lane's ``load_single`` leaves out ``run_kind``,  cannot be seen: as released engine mutant 104; the
+              so it can load RR between stripes and passes        window reset before a stripe's first step clears
+                                                                  both valid flags, so the window and the plan, which
+                                                                  the derivative forms again on the load, are loaded
+                                                                  again before that step
+top    9      engine 3's segment store arbiter: ``last_lane[1]``  cannot be seen as a beat: as released top mutant 9
+              stuck at 1 keeps a fixed order instead of round
+              robin (released top 9)
+top    21     engine 3's reset synchronizer output loses its      cannot be seen: as released top mutant 21; the
+              reset (released top 21)                             branch gates' ``busy`` clears at the same edge as
+                                                                  the rest of the engine
+top    27     engine 3's MQ lane takes group 0 as open when it    cannot be seen, proved: as released top mutant 28
+              decides a jump (released top 28)
+top    108    engine 1's raw lane 0 takes ``new_groups`` as       cannot be seen: as released top mutant 107, whose
+              ``new_groups_above`` in every cycle but the         proof reads release 1.1's raw lane
+              stripe's end (released top 107)
+====== ====== =================================================== ====================================================
+
+.. figures of release 1.2 follow its sign-off run
