@@ -23,13 +23,15 @@ Synthesis with a weight on power gave 33,030 cells, 9,158 of them registers, and
 clock gates for 8,785 register bits. The layout (commit 22a8de1) was judged on its clock-tree database with ``make power-estimate
 POWER_LEVEL=t1_engine_lp`` before routing, which gave 15.95 mW. The same estimate on
 release 1.1.1's engine with the derivative's flow (``POWER_LEVEL=t1_engine_lpbase``)
-gives the trial's gain from the RTL alone. The plan asked for at least 4 mW against
+gave 22.64 mW, where sign-off later read 22.45 mW, so the trial's RTL measures showed
+6.69 mW before routing. The plan asked for at least 4 mW against
 release 1.1.1 in the first trial, and the estimate showed 15.5 mW, so the layout was
 routed as it stood.
 
 ::
 
   power estimate: t1_engine_lp 7_cts total 15.95 mW (clock 5.66, sequential 5.70, combinational 1.52, macro 3.07)
+  power estimate: t1_engine_lpbase 7_cts total 22.64 mW (clock 7.73, sequential 10.32, combinational 1.52, macro 3.07)
   routed timing: func mode, slow corner, setup 0.071 ns, TNS 0.000 ns, hold 0.166 ns
   routed timing: func mode, fast corner, setup 0.631 ns, TNS 0.000 ns, hold 0.055 ns
 
