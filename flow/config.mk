@@ -27,7 +27,8 @@ DESIGN_FILE_t1_engine := designs/t1_engine_$(or $(DESIGN_OF_$(VARIANT)),$(VARIAN
 DESIGN_FILE_hinterland_t1 := designs/hinterland_t1_$(or $(DESIGN_OF_$(VARIANT)),$(VARIANT)).json
 export FLOW_VARIANT := lp
 export KIT_VIEWS := build/kit
-VARIANT_INPUTS = flow/config_$(1)_lp.tcl build/kit/set_rc.tcl build/kit/rcx_patterns.rules
+VARIANT_INPUTS = flow/config_$(1)_lp.tcl flow/released_pins.tcl build/lp/pins/$(1).tsv build/kit/set_rc.tcl \
+  build/kit/rcx_patterns.rules
 endif
 
 # Threads

@@ -10,3 +10,7 @@
 # better than sign-off's on the worst path (a long enable wire into engine
 # 0's forward gate), beyond the released margin of 0.35 ns.
 set routed_setup_margin 0.45
+
+# Pins
+# The derivative keeps the released pins, read from the released layout.
+set released_pins build/lp/pins/hinterland_t1.tsv

@@ -11,3 +11,7 @@ set utilization_tolerance 0.04
 # sg13g2_buf_2 drives within the 150 ps clock slew limit, and an always-on
 # sg13g2_buf_8 leaf costs three times a buf_2's power in the workload.
 set cts_sink_buffers {sg13g2_buf_2 sg13g2_buf_4}
+
+# Pins
+# The derivative keeps the released pins, read from the released layout.
+set released_pins build/lp/pins/t1_engine.tsv

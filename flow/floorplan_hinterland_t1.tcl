@@ -250,6 +250,9 @@ set_io_pin_constraint -pin_names [get_ports $south_pins] \
   -region bottom:[expr {$middle - $south_span / 2}]-[expr {$middle + $south_span / 2}]
 set_io_pin_constraint -pin_names [get_ports $west_pins] -region left:*
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 1.92
+if {[info exists released_pins]} {
+  source flow/released_pins.tcl
+}
 
 # Routing layers
 set_routing_layers -signal $signal_layers

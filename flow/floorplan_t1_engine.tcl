@@ -127,6 +127,9 @@ set logic_east [expr {$core_margin_x + $core_width - 10.0}]
 set_io_pin_constraint -pin_names [get_ports $north_pins] -region top:$logic_west-$logic_east
 set_io_pin_constraint -pin_names [get_ports $south_pins] -region bottom:$logic_west-$logic_east
 place_pins -hor_layers Metal3 -ver_layers $pin_layer -min_distance 1.92
+if {[info exists released_pins]} {
+  source flow/released_pins.tcl
+}
 
 # Routing layers
 set_routing_layers -signal $signal_layers

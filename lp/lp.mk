@@ -30,25 +30,35 @@ lp-src: $(LP_SRC)/patched
 lp-lane-rate: lp-src
 	@$(MAKE) --no-print-directory -C $(LP_SRC)/tests/lane_rate all SIM_BUILD=$(CURDIR)/build/lp/lane_rate
 
+# Released pins
+# Each level of a derivative takes its signal pins from the released level's
+# stitched layout, whose pins the ECOs keep.
+LP_PINS := build/lp/pins
+RELEASED_ENGINE_PINS := build/flow/t1_engine/5_scan_stitch.odb
+RELEASED_TOP_PINS := build/flow/hinterland_t1/5_scan_stitch.odb
+$(LP_PINS)/%.tsv: build/flow/%/5_scan_stitch.def scripts/released_pins.py
+	@mkdir -p $(LP_PINS)
+	@python3 scripts/released_pins.py $< $@
+
 # Layout of a derivative
 # Each runs the released rules again in a make of its own, which takes the
 # derivative's folder, sources, kit and settings from VARIANT.
 LP_MAKE = $(MAKE) --no-print-directory VARIANT=$(1)
 
-lp-engine-place: lp-src kit
+lp-engine-place: lp-src kit $(RELEASED_ENGINE_PINS)
 	$(call LP_MAKE,lp) engine
-lp-engine: lp-src kit
+lp-engine: lp-src kit $(RELEASED_ENGINE_PINS)
 	$(call LP_MAKE,lp) engine-route engine-handoff
-lp-top-place: lp-engine
+lp-top-place: lp-engine $(RELEASED_TOP_PINS)
 	$(call LP_MAKE,lp) top
-lp-top: lp-engine
+lp-top: lp-engine $(RELEASED_TOP_PINS)
 	$(call LP_MAKE,lp) top-route top-gds top-handoff
 lp: lp-engine lp-top
 
 # Release 1.1.1's engine on the derivative's flow
-lpbase-engine-place: eco2-src kit
+lpbase-engine-place: eco2-src kit $(RELEASED_ENGINE_PINS)
 	$(call LP_MAKE,lpbase) engine
-lpbase-engine: eco2-src kit
+lpbase-engine: eco2-src kit $(RELEASED_ENGINE_PINS)
 	$(call LP_MAKE,lpbase) engine-route
 
 # Workload power of release 1.1.1's engine on the derivative's flow
