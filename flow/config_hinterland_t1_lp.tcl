@@ -14,3 +14,10 @@ set routed_setup_margin 0.45
 # Pins
 # The derivative keeps the released pins, read from the released layout.
 set released_pins build/lp/pins/hinterland_t1.tsv
+
+# Unit regions
+# With the released pins the placer put the core reset synchronizer at the
+# east end of the south strip, 6 mm from core_rst_n, and the strips' reset
+# stages missed their bound by 5.6 ns after the tree. The released top has it
+# beside the pin, so the derivative keeps it in the west column.
+lappend west_units u_core_reset_sync
