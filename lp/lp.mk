@@ -1,6 +1,6 @@
 # Low-power derivative, release 1.2
 
-.PHONY: lp-lane-rate lp lp-src lp-engine lp-engine-place lp-top lp-top-place lpbase-engine lpbase-engine-place lpbase-power
+.PHONY: check-lp-pins check-lp-pins-fault lp-lane-rate lp lp-src lp-engine lp-engine-place lp-top lp-top-place lpbase-engine lpbase-engine-place lpbase-power
 
 # Patched sources
 # Release 1.1.1's sources are the frozen RTL with the functional ECO's patch.
@@ -70,3 +70,21 @@ lpbase-power: lpbase-engine
 	@sed -e 's#^design = .*#design = "designs/t1_engine_eco2.json"#' \
 	  -e 's#^layout = .*#layout = "build/lpbase/flow/t1_engine"#' signoff/t1_engine_lp.toml > build/lpbase/t1_engine_lpbase.toml
 	signoff run build/lpbase/t1_engine_lpbase.toml --only power,slack -j 4 --out $(LPBASE_SIGNOFF)
+
+# Check that the routed derivative keeps the released pins
+check-lp-pins:
+	@python3 scripts/released_pins.py build/lp/flow/t1_engine/final.def $(LP_PINS)/t1_engine.tsv --check
+	@python3 scripts/released_pins.py build/lp/flow/hinterland_t1/final.def $(LP_PINS)/hinterland_t1.tsv --check
+
+# The same check must fail with one released pin moved by a track
+check-lp-pins-fault:
+	@mkdir -p build/lp/pins_fault
+	@awk -F '\t' -v OFS='\t' 'NR == 1 { $$3 = sprintf("%.3f", $$3 + 0.48) } { print }' $(LP_PINS)/t1_engine.tsv \
+	  > build/lp/pins_fault/t1_engine.tsv
+	@if python3 scripts/released_pins.py build/lp/flow/t1_engine/final.def build/lp/pins_fault/t1_engine.tsv --check \
+	    > build/lp/pins_fault/check.log; then \
+	  echo "released pins fault test: FAIL, the moved pin passed"; exit 1; fi
+	@grep -q "1 moved" build/lp/pins_fault/check.log \
+	  || { tail -2 build/lp/pins_fault/check.log; echo "released pins fault test: FAIL, another failure came up"; exit 1; }
+	@grep "miss:" build/lp/pins_fault/check.log
+	@echo "released pins fault test: PASS"

@@ -90,6 +90,7 @@ step early_top signoff run signoff/hinterland_t1.toml -D views=views --early bui
 
 # Low-power engine through placement on the derived kit, and its early sign-off
 step place_engine_lp make lp-engine-place
+step pins_engine_lp python3 scripts/released_pins.py build/lp/flow/t1_engine/5_scan_stitch.def build/lp/pins/t1_engine.tsv --check
 step early_engine_lp signoff run signoff/t1_engine_lp.toml --early build/lp/flow/t1_engine/5_scan_stitch.def \
   --out build/ci/early/t1_engine_lp
 

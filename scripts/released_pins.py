@@ -5,7 +5,8 @@ import sys
 
 parser = argparse.ArgumentParser()
 parser.add_argument("def_file")
-parser.add_argument("out")
+parser.add_argument("out", help="pin file to write, or with --check to compare with")
+parser.add_argument("--check", action="store_true", help="compare the layout's pins with the pin file")
 args = parser.parse_args()
 
 # Read the PINS section
@@ -33,7 +34,22 @@ for entry in section.group(1).split("\n    - ")[0:]:
     rows.append((name.replace("\\", ""), layer, centre_x / units, centre_y / units,
                  (int(x1) - int(x0)) / units, (int(y1) - int(y0)) / units))
 
+lines = ["%s\t%s\t%.3f\t%.3f\t%.3f\t%.3f" % row for row in rows]
+
+# Compare every pin's layer, place and size with the released ones
+if args.check:
+    released = {line.split("\t")[0]: line for line in open(args.out).read().split("\n") if line}
+    layout = {line.split("\t")[0]: line for line in lines}
+    misses = sorted(set(released) ^ set(layout))
+    for name in misses:
+        print(f"released pins: miss: {name} only in {'the released pins' if name in released else 'the layout'}")
+    moved = [name for name in sorted(set(released) & set(layout)) if released[name] != layout[name]]
+    for name in moved:
+        print(f"released pins: miss: {name} at {layout[name].split(chr(9))[1:]}, released {released[name].split(chr(9))[1:]}")
+    print(f"released pins: {len(layout)} signal pins of {args.def_file}, {len(misses)} unmatched, {len(moved)} moved")
+    print("released pins check: " + ("FAIL" if misses or moved or not layout else "PASS"))
+    sys.exit(1 if misses or moved or not layout else 0)
+
 with open(args.out, "w") as handle:
-    for row in rows:
-        handle.write("%s\t%s\t%.3f\t%.3f\t%.3f\t%.3f\n" % row)
+    handle.write("\n".join(lines) + "\n")
 print(f"released pins: {len(rows)} signal pins of {args.def_file} in {args.out}")

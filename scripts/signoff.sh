@@ -319,6 +319,7 @@ LP_FLAT="FLAT=build/flat_lp FLAT_ENGINE_NETLIST=$LP_ENGINE/final.v FLAT_ENGINE_D
 LP_NETLISTS="ENGINE_NETLIST=$PWD/$LP_ENGINE/final.v TOP_NETLIST=$PWD/$LP_TOP/final.v"
 LP_RTL="DESIGN_FILES=$(python3 -c 'import json; print(" ".join(json.load(open("designs/hinterland_t1_lp.json"))["files"]))')"
 step lp_credit_stall build/credit_stall make -C tests/credit_stall all
+step lp_pins "" make check-lp-pins check-lp-pins-fault
 step lp_floorplan "" make VARIANT=lp check-floorplan
 step lp_banned "" python3 scripts/count_banned.py $LP_ENGINE/final.def $LP_TOP/final.def
 step lp_power_sources "" make VARIANT=lp check-power-sources POWER_SOURCES_CONFIG=signoff/hinterland_t1_lp.toml
