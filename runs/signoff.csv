@@ -49,20 +49,20 @@ hinterland_t1_eco2,timed_endpoints,12834
 hinterland_t1_eco2,wire_length_um,1.97106e+06
 hinterland_t1_lp,bench_coefficients_per_cycle,1.0499
 hinterland_t1_lp,bench_small_block_coefficients_per_cycle,0.8383
-hinterland_t1_lp,cell_area_um2,301234
+hinterland_t1_lp,cell_area_um2,301737
 hinterland_t1_lp,core_area_um2,1.0244e+07
 hinterland_t1_lp,die_area_um2,1.04234e+07
 hinterland_t1_lp,excepted_endpoints,366
 hinterland_t1_lp,exceptions,17
-hinterland_t1_lp,hold_slack_ns,0.08167
+hinterland_t1_lp,hold_slack_ns,0.086988
 hinterland_t1_lp,max_delays_ns,14
 hinterland_t1_lp,multicycles,12
 hinterland_t1_lp,period_ns,7.407
-hinterland_t1_lp,power_mw,71.4758
-hinterland_t1_lp,setup_slack_ns,0.079696
-hinterland_t1_lp,synth_cells,6846
+hinterland_t1_lp,power_mw,69.5953
+hinterland_t1_lp,setup_slack_ns,0.356766
+hinterland_t1_lp,synth_cells,6864
 hinterland_t1_lp,timed_endpoints,12836
-hinterland_t1_lp,wire_length_um,1.87316e+06
+hinterland_t1_lp,wire_length_um,1.9164e+06
 t1_engine,bench_coefficients_per_cycle,1.0499
 t1_engine,bench_small_block_coefficients_per_cycle,0.8383
 t1_engine,cell_area_um2,980830
@@ -113,17 +113,17 @@ t1_engine_eco2,timed_endpoints,42333
 t1_engine_eco2,wire_length_um,3.69662e+06
 t1_engine_lp,bench_coefficients_per_cycle,1.0499
 t1_engine_lp,bench_small_block_coefficients_per_cycle,0.8383
-t1_engine_lp,cell_area_um2,931869
+t1_engine_lp,cell_area_um2,938727
 t1_engine_lp,core_area_um2,2.22859e+06
 t1_engine_lp,die_area_um2,2.26591e+06
 t1_engine_lp,excepted_endpoints,16
 t1_engine_lp,exceptions,9
-t1_engine_lp,hold_slack_ns,0.070885
+t1_engine_lp,hold_slack_ns,0.060021
 t1_engine_lp,max_delays_ns,7.4
 t1_engine_lp,multicycles,9
 t1_engine_lp,period_ns,7.407
-t1_engine_lp,power_mw,15.9248
-t1_engine_lp,setup_slack_ns,0.122523
+t1_engine_lp,power_mw,15.5995
+t1_engine_lp,setup_slack_ns,0.133558
 t1_engine_lp,synth_cells,33025
 t1_engine_lp,timed_endpoints,39704
-t1_engine_lp,wire_length_um,3.66028e+06
+t1_engine_lp,wire_length_um,3.55358e+06
