@@ -1197,6 +1197,12 @@ routing, fill, GDS and hand-off views are rebuilt. Because the derivative's netl
 differs in area from the frozen one, the engine's floorplan stage accepts a start
 utilization within 4 points of 53% in the frozen core, where the released flow accepts 1.
 
+The released flow places each pin on its side by the netlist, so the derivative takes
+every signal pin's layer, place and size from the released level's stitched layout
+instead, and ``make check-lp-pins`` compares each routed level's pins with those. With
+the released pins the top's core reset synchronizer is kept in the west column, beside
+``core_rst_n``, as in release 1.1.1's layout.
+
 The derivative is built on the updated kit from synthesis on. ``make kit`` derives it in
 ``build/kit`` from the installed kit: a Liberty for each corner without sg13g2_buf_16,
 sg13g2_inv_16, sg13g2_mux4_1 and sg13g2_dlygate4sd1_1, and wire values with 10% more

@@ -8,7 +8,11 @@ derived kit. The first engine layout drew 15.92 mW over the workload, 15.51 mW l
 release 1.1.1's engine and 6.52 mW less than release 1.1.1's RTL on the same flow, and
 met timing at once. The top took three layouts: one setup miss of 0.017 ns and one port
 skew miss of 0.005 ns were mended by flow settings. Both levels then passed whole
-recording sign-offs, and the whole block drew 71.48 mW against release 1.1.1's
+recording sign-offs, and ``make signoff`` run 40 signed off all eight levels with them.
+After that run, both levels were found to place their pins in another order than the
+released levels. Both were laid out again with the released pins (section *Released
+pins*), which took one more top layout, and passed whole recording sign-offs again: the
+engine at 15.60 mW and the whole block at 69.60 mW, against release 1.1.1's 31.43 mW and
 133.53 mW.
 
 The figures below come from the runs named in each section, in one build folder at the
@@ -151,8 +155,44 @@ credit stall bench            PASS on the derivative and on release 1.1.1, both 
                               faults caught
 ============================= ===============================================================
 
-The strict antenna deck on the new top and the whole ``make signoff`` of all eight levels
-are in the run record *make signoff, run 40*.
+The strict antenna deck on the new top passed with no marker in 31 rules, in run 40.
+
+Released pins
+=============
+
+The released flow constrains each pin to its side and leaves its place on that side to
+``place_pins``, which follows the netlist. The derivative's new netlists therefore got
+another pin order on every side with pins. Against release 1.1.1's hand-off views from
+run 40, engine pins had moved up to 714 um on the north edge and 271 um on the south
+edge, and top pins up to 136 um. The pin sides, the names and the outlines were the same.
+
+Each level of the derivative now takes its signal pins' layer, place and size from the
+released level's stitched layout (``scripts/released_pins.py`` and
+``flow/released_pins.tcl``), and its floorplan stops unless every port is placed so.
+``make check-lp-pins`` compares each routed level's pins with the released ones, and
+fails on a copy with one pin moved by a track.
+
+The engine met timing at once with the released pins (routed +0.093 ns setup and
++0.056 ns hold in the flow). The top did not: the placer put the core reset
+synchronizer (``u_core_reset_sync``) at the east end of the south strip, 6 mm from
+``core_rst_n`` on the west edge, and the strips' reset stages missed their 7.4 ns bound
+by 5.6 ns after the tree. The routed top read -0.867 ns. Release 1.1.1's top has the
+synchronizer beside its pin, so the derivative keeps it in the west column region with
+the AHB units, and the next layout routed at +0.299 ns and +0.088 ns.
+
+============================ ======================= =======================
+recording sign-off           engine                  top, whole block
+============================ ======================= =======================
+verdict                      SIGNOFF PASS, 29 passed SIGNOFF PASS, 30 passed
+setup, slow corner           +0.134 ns               +0.357 ns
+hold, fast corner            +0.060 ns               +0.087 ns
+workload power               15.60 mW                69.60 mW
+cells after synthesis        33,025                  6,864
+============================ ======================= =======================
+
+The engine's power fell by 0.33 mW with 3% less wire, and its top by the engines' share.
+The groups and own checks above are those of the first pins. ``make signoff`` run 41
+gives the figures of the released pins (run record *make signoff, run 41*).
 
 Left open
 =========
