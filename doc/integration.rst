@@ -123,6 +123,28 @@ leakage, included above      0.014 mW           0.004 mW           0.060 mW
 
 The clock network takes about half of the engine's power, and the SRAMs about a tenth.
 
+The low-power pair of release 1.2 has the same function, pins and outline at about half
+the power (run 41, the same check on ``t1_engine_lp`` and ``hinterland_t1_lp``):
+
+============================ ================== ================== ==================
+group                        engine             top's own logic    whole block
+============================ ================== ================== ==================
+clock network                5.20 mW            3.95 mW            24.73 mW
+registers                    5.73 mW            2.87 mW            25.78 mW
+SRAMs                        3.07 mW                               12.27 mW
+other logic                  1.61 mW            0.38 mW            6.82 mW
+total                        15.60 mW           7.20 mW            69.60 mW
+leakage, included above      0.013 mW           0.004 mW           0.056 mW
+============================ ================== ================== ==================
+
+The engine saves 10.27 mW in its clock network and 5.35 mW in its registers. Synthesis
+gives each enable group one clock gate, the clock tree's leaves are smaller, and the RTL
+clocks the SRAM read-data registers, the registers that load on events and the raw
+lanes only when they load (*Specification*, "Low-power derivative"). The top's own
+logic keeps release 1.1.1's RTL and clock tree leaves and saves 0.61 mW, most of it in
+its clock network. The run record *Low-power derivative layouts* splits both levels by
+clock group.
+
 Clocks
 ======
 
@@ -339,6 +361,30 @@ of floorplan or routing. In each engine the 46 new registers join one chain, beh
 register of the decoder, so that chain of the top grows by 184 flops over the four
 engines and the tester's lengths change (*Scan and test mode*).
 
+Views of release 1.2
+--------------------
+
+``make handoff`` writes the views of the low-power pair in ``build/handoff/t1_engine_lp``
+and ``build/handoff/hinterland_t1_lp``, in the same files, from the layouts in
+``build/lp/flow``, and reads them back with the rest. The pair is laid out anew, so
+every view but the engine's abstract and the pins changes against release 1.1.1.
+
+================= ============================================================================
+view              what changes
+================= ============================================================================
+LEF, both levels  the same outline, pins, pin order and blocked layers; the engine's supply
+                  straps are those of its released grid
+Liberty           new timing values; the pins and their constraints stay, and the engines'
+                  clock latency moves with their new trees
+netlists          new netlists from synthesis with a weight on power; the engine has 9,157
+                  scan flops on four chains, and the raw lanes two branch clock gates
+GDS, SPEF         new layouts of both levels
+================= ============================================================================
+
+A chip that uses release 1.1.1 takes release 1.2 by the top's new views and GDS, without
+a change of floorplan, pins or supply. The scan chain lengths of the top change with the
+engines' chains, so the tester takes them from the new netlists.
+
 Building and checking the views
 -------------------------------
 
@@ -423,6 +469,8 @@ release  levels                                run      commit  result
          ``hinterland_t1_eco2``                                 50 passed, 1 failed
 1.1.1    the same layouts                      run 39   602a004 six levels ``SIGNOFF PASS``,
                                                                 51 passed, 0 failed
+1.2      adds ``t1_engine_lp`` and             run 41   c9ee302 eight levels ``SIGNOFF PASS``,
+         ``hinterland_t1_lp``                                   66 passed, 0 failed
 ======== ===================================== ======== ======= ======================================
 
 Release 1.0 hands over the frozen levels and the kit-update ECO levels ``t1_engine_eco``
@@ -458,6 +506,16 @@ Release 1.1.1 changes no layout. Sign-off's frozen check of the new top starts f
 frozen top, as that of the kit-update top does, and the project's own ECO check still
 holds the new top to the kit-update layout, cell for cell. The README now gives release
 1.1.1 alone.
+
+Release 1.2 adds the low-power pair, with release 1.1.1's function, ports, outline and
+targets and a power goal of 25.0 mW an engine and 107.0 mW for the block (*Specification*,
+"Low-power derivative"). The power changes are a patch on a copy of release 1.1.1's
+sources, and both levels are laid out anew on the updated kit. Over the workload the
+engine draws 15.60 mW and the block 69.60 mW, against 31.43 mW and 133.53 mW. The
+released levels are built and signed off in the same run, unchanged. Run 40, on commit
+75e3e60, signed off all eight levels (65 passed, 0 failed), but its low-power levels put
+their pins in another order than the released ones on each side. Commit c9ee302 keeps
+the released pins, checks them, and was signed off in run 41.
 
 .. figure:: images/t1_engine_eco2.png
    :width: 420
@@ -522,6 +580,26 @@ Known limits
   108 of that draw. The others rest on reading the RTL. The bench catches no mutant of
   raw lane 0's ``new_groups_above``, whose changes cost only cycles, so the fault case of
   that proof is seen at the lane's bank requests alone.
+* The low-power pair's L3 case in the locked bench's streaming run stalls an engine's
+  beats in the in-order merge, since that run keeps ``cf_ready`` high. The credit stall
+  bench holds ``cf_ready`` low, but on engine 0 alone, on the RTL alone, and with no core
+  reset during a stall. Its queued phase alone passes a drain whose credit gate stays
+  open eight cycles after the last beat, which its held and random phases catch.
+* ``make prove-lp`` models each branch gate as an ideal gate and holds ``scan_en`` at 0,
+  so gate timing, glitches and shift are left to sign-off and the scan simulation. Two of
+  its 13 planted faults are caught at a register, not at an output. The top reads the
+  engine's ``in_word_credit_count`` only with its pulse, which was read in the RTL and
+  not proved.
+* The mutant survivors of the low-power pair rest on reading and on unit bench traces,
+  but for two that are proved on the derivative's copy. Top mutant 108's proof reads
+  release 1.1's raw lane, not the derivative's lane with its branch gate.
+* ``make power-estimate`` estimates wires from placement. On release 1.1.1's engine it
+  read the clock nets about 19% high and the other nets about 20% low, which cancel in
+  the total (within 0.5% of sign-off there, and 0.2% on the low-power engine).
+* The low-power top's own logic draws 7.20 mW against release 1.1.1's 7.81 mW, short of
+  the plan's 1 mW, since its gates were already one to an enable and its clock leaves
+  stay as released for the port skew bound. Its routed repair margin of 0.45 ns was set
+  from one path.
 * The functional ECO's new registers take clock leaves up to 300 um from their buffers,
   since the leaves near the MQ decoder were full. One leaf buffer was sized up for the
   clock slew limit. The tree was not rebalanced, and the engine's change budget has 9

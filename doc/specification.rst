@@ -1511,4 +1511,6 @@ top    108    engine 1's raw lane 0 takes ``new_groups`` as       cannot be seen
               stripe's end (released top 107)
 ====== ====== =================================================== ====================================================
 
-.. figures of release 1.2 follow its sign-off run
+Release 1.2's figures come from ``make signoff`` run 41, in which both new levels passed
+sign-off with the release bars: 15.60 mW at ``t1_engine_lp`` and 69.60 mW for the whole
+block at ``hinterland_t1_lp`` (run record *make signoff, run 41*).
