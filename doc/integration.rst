@@ -250,7 +250,7 @@ Each reset can be asserted alone, and the other domain keeps running.
 so you may release it at any point of the ``core_clk`` cycle. While it is low,
 ``cs_ready`` and ``cf_valid`` are 0, every record inside the block is dropped without a
 beat, and the AHB slave answers as usual. After the release ``cs_ready`` stays 0 until
-the core has fetched CONTROL, which took 13 to 14 ``core_clk`` cycles at 135 and 50 MHz.
+the core has fetched CONTROL.
 
 ``hresetn`` must be released on an ``hclk`` edge, as AHB requires, because the slave
 takes it directly and it is timed like the other AHB inputs. It returns the registers to

@@ -89,8 +89,8 @@ engine finds bad, gives one beat with ``cf_skipped`` = 1, ``cf_last`` = 1, ``cf_
 and its tag. Beats of one record can be separated by idle cycles when its engine has not
 yet decoded them. While ``cf_ready`` is low the block stops, and every engine stops once
 its 4 beats of buffer in the merge are full. Between beats, ``cf_data``, ``cf_tag``,
-``cf_last`` and ``cf_skipped`` keep the values of the last beat sent, except that a core
-reset sets ``cf_last`` and ``cf_skipped`` to 0.
+``cf_last`` and ``cf_skipped`` keep the values of the last beat presented, except that a
+core reset sets ``cf_last`` and ``cf_skipped`` to 0.
 
 Latency
 =======
@@ -121,7 +121,7 @@ address  name       type reset        fields
 0x00     ID         RO   0x4854_0001  block identification
 0x04     CONTROL    RW   0x0000_00F1  bit 0 MIDPOINT: 1 midpoint reconstruction, 0 the bare magnitude;
                                       bits 7:4 ENGINE_EN: bit 4+e lets dispatch use engine e
-0x08     STATUS     RO   0x0000_0001  bit 0 CORE_DOWN; bit 1 CONFIG_BUSY
+0x08     STATUS     RO   0x0000_0003  bit 0 CORE_DOWN; bit 1 CONFIG_BUSY
 0x0C     SKIPPED    RO   0            skipped records sent on ``cf_``
 0x10     BLOCKS     RO   0            records sent on ``cf_``, skipped ones included
 ======== ========== ==== ============ ================================================================
@@ -136,13 +136,18 @@ Records that fail the header check still pass, as long as the order queue has ro
 record already in an engine keeps its engine when ENGINE_EN changes.
 
 **STATUS.** CORE_DOWN is 1 while the core is in reset and after it, until the core has
-fetched CONTROL. It follows a core reset within 8 ``hclk`` cycles. CONFIG_BUSY is 1 from
-the cycle after a CONTROL write, or after ``hresetn``, until the core holds that value.
+fetched CONTROL. It follows a core reset within 6 ``hclk`` and 3 ``core_clk`` cycles
+(8 ``hclk`` cycles at 135 and 50 MHz). CORE_DOWN reads 0 only once ``cs_ready`` is high
+again. CONFIG_BUSY is 1 from the cycle after the data phase of a CONTROL write, or after
+``hresetn``, until the core holds that value, so a STATUS read directly behind the write
+reads 1. During a core reset CONFIG_BUSY falls when the transfer ends, and the core takes
+the value in its fetch before ``cs_ready`` rises.
 
 **SKIPPED and BLOCKS.** They count from 0 after a reset of either domain and wrap at
 2^32. A record counts once its last beat has been taken on ``cf_``, and the register
-shows it within 8 ``hclk`` cycles. Both counters are updated together, so a read of each
-shows a state that the core had.
+shows it within 6 ``hclk`` and 4 ``core_clk`` cycles of that edge (8 ``hclk`` cycles at
+135 and 50 MHz). Both counters are updated together, so a read of each shows a state
+that the core had.
 
 Resets
 ======
@@ -154,10 +159,12 @@ port or register   ``core_rst_n`` low, alone                ``hresetn`` low, alo
 ================== ======================================== ========================================
 ``cs_ready``       0 from the assertion on; after the       unaffected
                    release, 0 until the core has fetched
-                   CONTROL, about 4 ``hclk`` and 7
-                   ``core_clk`` cycles (13 to 14
-                   ``core_clk`` cycles measured at 135
-                   and 50 MHz)
+                   CONTROL, about 2 to 3 ``hclk`` and 7
+                   ``core_clk`` cycles (12 to 15
+                   ``core_clk`` cycles at 135 and 50 MHz,
+                   and up to 23 when a CONTROL transfer
+                   is in flight at the release, because
+                   the fetch waits for it)
 ``cf_valid``       0 from the assertion on                  unaffected
 records and beats  every record inside the block is         unaffected; records keep flowing
                    dropped without a beat; the first word
@@ -169,8 +176,9 @@ AHB slave          answers as usual                         takes a transfer in 
 CONTROL            keeps its value, and is fetched again    0x0000_00F1, sent to the core at once;
                    by the core after the reset              the core decodes with its old value
                                                             until the new one arrives
-STATUS             CORE_DOWN = 1 within 8 ``hclk`` cycles   0x0000_0001 until the core's first
-                                                            snapshot, a few cycles later
+STATUS             CORE_DOWN = 1 within 6 ``hclk`` and 3    0x0000_0003 until the CONTROL transfer
+                   ``core_clk`` cycles (8 ``hclk`` cycles   ends and the core's first snapshot
+                   at 135 and 50 MHz)                       arrives
 SKIPPED, BLOCKS    read 0 within 8 ``hclk`` cycles and      0, and the counters in the core are
                    count from there                         cleared too
 ================== ======================================== ========================================
@@ -180,15 +188,21 @@ had ended alone, in either order. With ``test_mode`` high and ``scan_en`` low th
 decodes as in functional use, except that each reset pin acts at once in both directions,
 without its synchronizers.
 
+``hclk`` may stop while ``hresetn`` is low. A core reset released meanwhile keeps
+``cs_ready`` low until ``hresetn`` has risen and the fetch is done. STATUS, SKIPPED and
+BLOCKS show a core reset only while ``core_clk`` runs. With ``core_clk`` stopped they keep
+their last snapshot.
+
 Where requests meet
 ===================
 
 ======================================================= ======================================================
 case                                                    outcome
 ======================================================= ======================================================
-AHB write, then a read of the same register in the      the read returns the written value
-next cycle
-AHB write of CONTROL during a core reset                taken and read back at once; the core fetches it
+AHB word write of CONTROL, then a read of CONTROL in    the read returns the written value
+the next cycle
+AHB write of CONTROL during a core reset                taken and read back at once, and CONFIG_BUSY falls
+                                                        when the transfer ends; the core fetches the value
                                                         after the reset, before ``cs_ready`` rises
 two CONTROL writes within one transfer                  the core receives the first and then the last value;
                                                         values between them may be skipped
@@ -205,7 +219,10 @@ several engines finish out of order                     their beats wait in the 
                                                         leave in the order their headers were taken
 an engine finds a dispatched record bad                 one skipped beat in the record's place in the order
 ``cf_ready`` low for a long time                        nothing is lost; ``cs_`` stalls once the engines
-                                                        and the order queue are full
+                                                        and the order queue are full; besides the 8
+                                                        records in the order queue, the merge holds the
+                                                        record that it is sending and the one whose last
+                                                        beat waits on ``cf_``
 ``hresetn`` during traffic                              no beat is lost or changed; only MIDPOINT and
                                                         ENGINE_EN return to their reset values
 ======================================================= ======================================================

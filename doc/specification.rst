@@ -633,7 +633,7 @@ address  name       type reset        fields
 0x00     ID         RO   0x4854_0001  block identification
 0x04     CONTROL    RW   0x0000_00F1  bit 0 MIDPOINT: midpoint reconstruction; bits 7:4 ENGINE_EN:
                                       engines that dispatch may use (0 stops dispatch of good records)
-0x08     STATUS     RO   0x0000_0001  bit 0 CORE_DOWN: the core is in reset or has not yet fetched
+0x08     STATUS     RO   0x0000_0003  bit 0 CORE_DOWN: the core is in reset or has not yet fetched
                                       CONTROL since it left reset; bit 1 CONFIG_BUSY: a CONTROL value
                                       is still on its way to the core
 0x0C     SKIPPED    RO   0            skipped records sent since the last reset of either domain,
@@ -643,8 +643,8 @@ address  name       type reset        fields
 ======== ========== ==== ============ ================================================================
 
 Other addresses read 0 and ignore writes. Only word (32-bit) transfers write; a write of
-another size is ignored. Every transfer completes with no wait state and OKAY. A read in
-the cycle after a write to the same register returns the written value.
+another size is ignored. Every transfer completes with no wait state and OKAY. A read of
+CONTROL in the cycle after a word write of CONTROL returns the written value.
 
 Clocks, resets and crossings
 ============================
@@ -708,7 +708,11 @@ model*, "Cycle report"). On the workload it estimates at most 13,367 cycles
 for a 64x64 block and 11,590 on average, and 101% of the budget on average for blocks of
 64x8 samples or fewer, which two stripes cannot overlap. The bench's workload run
 measures the figure that counts, ``FIGURE coefficients_per_cycle``, with the small blocks
-reported beside it.
+reported beside it. The workload is every 24th code-block larger than 64x8 samples of a
+1080p 4:2:2 frame in five decomposition levels, with Laplacian coefficients whose spread
+falls with the level, each cut at 1.5 bits a sample, and the blocks of 64x8 samples or
+fewer make the small-block workload. The figure is the mean over the workload, not a
+bound for each code-block.
 
 Raw lane rate
 -------------
