@@ -3,7 +3,8 @@
 .PHONY: flat-timing flat-timing-fault
 
 FLAT ?= build/flat
-FLAT_CASES := func_slow func_fast shift_slow shift_fast
+# The enable mode is the shift mode with scan_en free (enable.sdc).
+FLAT_CASES := func_slow func_fast shift_slow shift_fast enable_slow enable_fast
 
 # Engine netlist and parasitics
 # Sign-off's extraction is the reference. It is read when sign-off extracted
@@ -75,3 +76,9 @@ flat-timing-fault: $(FLAT_TOP_INPUTS) $(FLAT_ENGINE_NETLIST)
 	@if ( $(call flat_verdict,$(FLAT)/fault,func_slow) ); then \
 	  echo "flat timing fault: the planted delay passed"; exit 1; \
 	else echo "flat timing fault: caught"; fi
+	$(call flat_session,enable,slow,$(FLAT)/fault_enable,FAULT=40.0 FAULT_PIN=u_engine3/scan_en)
+	@grep -q "flat timing: the planted wire fails setup" $(FLAT)/fault_enable/enable_slow.log \
+	  || { echo "flat timing fault: the path through the planted scan_en wire did not fail"; exit 1; }
+	@if ( $(call flat_verdict,$(FLAT)/fault_enable,enable_slow) ); then \
+	  echo "flat timing fault: the planted scan_en delay passed"; exit 1; \
+	else echo "flat timing fault: caught on scan_en"; fi

@@ -194,14 +194,21 @@ read_sdc constraints/$design/scan.sdc
 set_propagated_clock [all_clocks]
 
 # Plant a delay on one wire into an engine
-# The check must fail with it. The wire from the dispatch repeater to the
-# east engine's in_valid gets the given delay, and the path through it must
-# lose about that much slack and fail.
+# The check must fail with it. The wire to the east engine's pin (in_valid
+# from the dispatch repeater unless FAULT_PIN names another) gets the given
+# delay, and the path through it must lose about that much slack and fail.
 if {[info exists ::env(FAULT)] && $::env(FAULT) ne ""} {
-  set fault_pin [get_pins u_engine3/in_valid]
+  set fault_name u_engine3/in_valid
+  if {[info exists ::env(FAULT_PIN)] && $::env(FAULT_PIN) ne ""} {
+    set fault_name $::env(FAULT_PIN)
+  }
+  set fault_pin [get_pins $fault_name]
   set before [get_property [lindex [find_timing_paths -path_delay max -through $fault_pin] 0] slack]
   set driver [get_pins -of_objects [get_nets -of_objects $fault_pin] -filter "direction == output"]
-  foreach load [get_pins -of_objects [get_nets u_engine3/in_valid] -filter "direction == input"] {
+  if {[llength $driver] != 1} {
+    error "flat timing: the wire into $fault_name has [llength $driver] drivers, not 1"
+  }
+  foreach load [get_pins -of_objects [get_nets $fault_name] -filter "direction == input"] {
     set_assigned_delay -net -from $driver -to $load $::env(FAULT)
   }
   set after [get_property [lindex [find_timing_paths -path_delay max -through $fault_pin] 0] slack]
@@ -259,12 +266,32 @@ if {$mode eq "func"} {
   }
 }
 
+# Report the change of scan_en at every flop and clock gate
+# Only the enable mode times it. Its worst paths join the verdict below.
+if {$mode eq "enable"} {
+  foreach side {max min} {
+    set path [lindex [find_timing_paths -path_delay $side -from [get_ports scan_en] -sort_by_slack] 0]
+    if {$path eq ""} {
+      error "flat timing: no [expr {$side eq "max" ? "setup" : "hold"}] path from scan_en"
+    }
+    puts [format "flat timing: scan_en, worst %s slack %.3f ns at %s" [expr {$side eq "max" ? "setup" : "hold"}] \
+      [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+  }
+  report_checks -path_delay max -from [get_ports scan_en] -format full_clock_expanded -digits 3 > $out/scan_en.txt
+  report_checks -path_delay min -from [get_ports scan_en] -format full_clock_expanded -digits 3 >> $out/scan_en.txt
+}
+
 # Leave the core_clk port budgets to the top's sign-off
 # They count from the mean clock arrival at the registers, which the flat
 # netlist takes over the engines' registers too and the top's sign-off over
 # its own alone, so the flat netlist moves their reference by the engines'
 # earlier clock. Their paths stay in the reports above and out of the verdict.
-set budget_inputs [get_ports {cs_valid cs_data[*] cs_last cf_ready scan_in[*] scan_en test_mode}]
+# In the enable mode scan_en stays in the verdict, because its paths span the
+# 40 ns shift period and the reference moves them by a fraction of a ns.
+set budget_inputs [get_ports {cs_valid cs_data[*] cs_last cf_ready scan_in[*] test_mode}]
+if {$mode ne "enable"} {
+  lappend budget_inputs [get_ports scan_en]
+}
 set budget_outputs [get_ports {cs_ready cf_* scan_out[*]}]
 puts [format "flat timing: with the port budgets, setup %.3f ns and hold %.3f ns" $setup_wns $hold_wns]
 set_false_path -from $budget_inputs

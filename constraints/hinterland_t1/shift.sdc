@@ -11,7 +11,10 @@ set_clock_uncertainty -setup 0.6 [get_clocks hclk]
 set_clock_uncertainty -hold 0.05 [get_clocks hclk]
 
 # Test inputs
-# Shift the chains with every flop taking its scan input.
+# Shift the chains with every flop taking its scan input. scan_en arrives on
+# both clocks, and its arrival on one clock reaches the other clock's flops,
+# where sign-off allows no bound above 7.4 ns and no false path. Its change is
+# therefore timed by flat timing, with enable.sdc.
 set_case_analysis 1 [get_ports scan_en]
 # Bypass the reset synchronizers, so that the tester holds the resets.
 set_case_analysis 1 [get_ports test_mode]
