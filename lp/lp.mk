@@ -1,10 +1,10 @@
-# Low-power derivative, release 1.2
+# Low-power derivative
 
 .PHONY: check-lp-pins check-lp-pins-fault lp-lane-rate lp lp-src lp-engine lp-engine-place lp-top lp-top-place lpbase-engine lpbase-engine-place lpbase-power
 
 # Patched sources
 # Release 1.1.1's sources are the frozen RTL with the functional ECO's patch.
-# The power changes are a second patch on a copy of those, so the released
+# The low-power release's changes are a second patch on a copy of those, so the released
 # levels keep building from rtl/ and build/eco2/src.
 LP_SRC := build/lp/src
 LP_PATCH := lp/lp.patch
@@ -19,7 +19,7 @@ $(LP_SRC)/patched: build/lp/src.inputs
 	@if [ -s $(LP_PATCH) ]; then \
 	  patch -d $(LP_SRC) -p1 --no-backup-if-mismatch --quiet < $(LP_PATCH) \
 	    || { echo "lp: $(LP_PATCH) does not apply"; exit 1; }; fi
-	@echo "lp: patched copy in $(LP_SRC): $$(grep -c '^+++ ' $(LP_PATCH)) files changed by the power patch"
+	@echo "lp: patched copy in $(LP_SRC): $$(grep -c '^+++ ' $(LP_PATCH)) files changed by the release patch"
 	@touch $@
 
 lp-src: $(LP_SRC)/patched

@@ -43,6 +43,7 @@ step() {
 # Reference model and its cases
 step model python3 model/test_model.py
 step cases python3 model/gen_cases.py --check
+step drain_reset_cases python3 tests/cases/gen_drain_reset_cases.py --check
 step documents bash -c 'for f in README.rst doc/*.rst runs/*.rst model/README.rst tools/README.rst; do [ -f "$f" ] || continue; python3 -m docutils --halt=warning "$f" /dev/null || exit 1; done'
 
 # Unit benches and the latency simulation
@@ -77,6 +78,9 @@ step lp_unit_raw_lane $LP_SRC/tests/unit/raw_lane/run.sh all
 step lp_unit_seg $LP_SRC/tests/unit/seg/run.sh all
 step lp_unit_mq_lane make -C $LP_SRC/tests/unit/mq_lane all
 step lp_credit_stall make -C tests/credit_stall all
+step lp_drain_rate make -C tests/drain_rate all
+step lp_short_reset make -C tests/short_reset all
+step lp_counter_clear make -C tests/counter_clear all
 step lp_lane_rate make lp-lane-rate
 step signoff_engine_lp_function signoff run signoff/t1_engine_lp.toml --only lock,design,bench,coverage,mutants \
   --out build/ci/signoff/t1_engine_lp

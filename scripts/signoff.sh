@@ -319,6 +319,9 @@ LP_FLAT="FLAT=build/flat_lp FLAT_ENGINE_NETLIST=$LP_ENGINE/final.v FLAT_ENGINE_D
 LP_NETLISTS="ENGINE_NETLIST=$PWD/$LP_ENGINE/final.v TOP_NETLIST=$PWD/$LP_TOP/final.v"
 LP_RTL="DESIGN_FILES=$(python3 -c 'import json; print(" ".join(json.load(open("designs/hinterland_t1_lp.json"))["files"]))')"
 step lp_credit_stall build/credit_stall make -C tests/credit_stall all
+step lp_drain_rate build/drain_rate make -C tests/drain_rate all
+step lp_short_reset build/short_reset make -C tests/short_reset all
+step lp_counter_clear build/counter_clear make -C tests/counter_clear all
 step lp_pins "" make check-lp-pins check-lp-pins-fault
 step lp_floorplan "" make VARIANT=lp check-floorplan
 step lp_banned "" python3 scripts/count_banned.py $LP_ENGINE/final.def $LP_TOP/final.def
@@ -336,7 +339,7 @@ step lp_top_floorplan build/checks_lp/top_floorplan make check-top-floorplan TOP
 step handoff build/handoff make handoff
 
 # Bad inputs that the own checks must catch
-step faults "build/flat/fault build/checks/power_sources build/checks/ir_sum_fault build/checks/current
+step faults "build/flat/fault build/flat/fault_enable build/checks/power_sources build/checks/ir_sum_fault build/checks/current
   build/checks/current_fault build/checks/top_floorplan_fault" make flat-timing-fault $FLAT_TOP check-power-sources-fault check-ir-sum-fault check-current-fault check-top-floorplan-fault
 step scan_faults "build/sim/scan/fault_broken build/sim/scan/fault_scan_enable build/sim/scan/fault_shift_rate" make -C tests/scan fault
 step reset_faults "build/sim/xreset/fault_register build/sim/xreset/fault_unconnected" make -C tests/xreset fault

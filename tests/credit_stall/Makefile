@@ -32,14 +32,14 @@ define need
 	@for file in $(1); do [ -f "$$file" ] || { echo "credit stall: $$file is missing, run make eco2-src lp-src"; exit 1; }; done
 endef
 
-# Run the bench: name, file list, case folder, extra options
+# Run the bench: name, file list, case folder, extra options, idle credits (6 unless given)
 # The exit code, the run time and the log are left in the run's folder.
 define simulate
 	@mkdir -p $(BUILD)/$(1)
 	@echo "credit stall: running $(1), seed $(SEED)"
 	@start=$$(date +%s); \
 	  $(call run_sim,$(SIM_RTL) $(4),tb_credit_stall,$(HERE),$(MODELS) -f $(2) $(HERE)/tb_credit_stall.sv \
-	    +cases=$(3) +seed=$(SEED) +hold=$(HOLD),$(BUILD)/$(1)/sim.log); \
+	    +cases=$(3) +seed=$(SEED) +hold=$(HOLD) +credits=$(or $(5),6),$(BUILD)/$(1)/sim.log); \
 	  echo $$? > $(BUILD)/$(1)/status; \
 	  echo $$(( $$(date +%s) - start )) > $(BUILD)/$(1)/seconds; \
 	  grep -E "^credit stall|^ERROR" $(BUILD)/$(1)/sim.log; \
@@ -77,7 +77,7 @@ lp: $(BUILD)/lp.f
 
 eco2: $(BUILD)/eco2.f
 	$(call need,$(MODELS) $(call design_files,hinterland_t1_eco2) $(ECO2_SOURCE)/tests/cases/basic.cs.hex)
-	$(call simulate,eco2,$(BUILD)/eco2.f,$(ECO2_SOURCE)/tests/cases)
+	$(call simulate,eco2,$(BUILD)/eco2.f,$(ECO2_SOURCE)/tests/cases,,4)
 	$(call judge,eco2)
 
 fault: fault-late fault-early
@@ -115,7 +115,7 @@ verilator: $(BUILD)/lp.f
 	  > $(BUILD)/verilator/build.log 2>&1 || { tail -20 $(BUILD)/verilator/build.log; echo "credit stall: verilator FAIL, the build failed"; exit 1; }
 	@echo "credit stall: running verilator, seed $(SEED)"
 	@start=$$(date +%s); \
-	  $(BUILD)/verilator/obj/Vtb_credit_stall +cases=$(LP_SOURCE)/tests/cases +seed=$(SEED) +hold=$(HOLD) \
+	  $(BUILD)/verilator/obj/Vtb_credit_stall +cases=$(LP_SOURCE)/tests/cases +seed=$(SEED) +hold=$(HOLD) +credits=6 \
 	    > $(BUILD)/verilator/sim.log 2>&1; \
 	  echo $$? > $(BUILD)/verilator/status; \
 	  grep -E "^credit stall|^%Error" $(BUILD)/verilator/sim.log; \

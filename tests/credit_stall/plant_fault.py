@@ -7,10 +7,11 @@ import shutil
 import sys
 
 # The drain's credit count as the derivative has it, on core_clk
-COUNT = """  // Count output credits
+COUNT = """  // Count output credits. Six cover the loop from a select to its credit's return
+  // through the merge, so a record's beats can leave in every cycle.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      credit <= 3'd4;
+      credit <= 3'd6;
     end else begin
       credit <= credit - 3'(select) + 3'(out_credit);
     end
@@ -41,7 +42,7 @@ GATED = """  // Count output credits behind a branch gate
   end
 
   // Keep the gate open in reset, because a two-state run gives rst_n no falling edge
-  // and the count would start from 0 instead of 4.
+  // and the count would start from 0 instead of 6.
   t1_clock_gate u_credit_gate (
     .clk       (clk),
     .enable    (!rst_n || credit_busy || done || credit_linger != 4'd0),
@@ -51,7 +52,7 @@ GATED = """  // Count output credits behind a branch gate
 
   always_ff @(posedge credit_clk or negedge rst_n) begin
     if (!rst_n) begin
-      credit <= 3'd4;
+      credit <= 3'd6;
     end else begin
       credit <= credit - 3'(select) + 3'(out_credit);
     end

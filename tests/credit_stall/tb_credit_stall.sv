@@ -74,7 +74,8 @@ module tb_credit_stall;
   string case_folder = "tests/cases";
   int seed = 1;
   int hold_cycles = 2000;
-  int lead_beats = 5;
+  int idle_credits = 6;
+  int lead_beats;
   int hang_cycles = 150_000;
   int random_window = 300;
 
@@ -217,7 +218,7 @@ module tb_credit_stall;
   int stall_sites = 0;
   int hazard_sites = 0;
   int random_hazards = 0;
-  int credits_low_seen = 4;
+  int credits_low_seen = 6;
   bit drain_end_seen = 1'b0;
   bit hazard_seen = 1'b0;
   wire [2:0] drain_credit = dut.u_engine0.u_drain.credit;
@@ -350,7 +351,7 @@ module tb_credit_stall;
     window_mode = mode;
     window_left = cycles;
     window_point = point;
-    credits_low_seen = 4;
+    credits_low_seen = idle_credits;
     drain_end_seen = 1'b0;
     hazard_seen = 1'b0;
     wait_beats(point, $sformatf("beat %0d of block %0d (tag %h), where cf_ready is to fall", point - block_first(block),
@@ -427,9 +428,9 @@ module tb_credit_stall;
     if (cs_ready !== 1'b1 || cf_valid !== 1'b0) begin
       fail($sformatf("%s: cs_ready %b, cf_valid %b with the design idle", phase, cs_ready, cf_valid));
     end
-    if (drain_credit !== 3'd4) begin
-      fail($sformatf("%s: engine 0's drain holds %0d output credits with the design idle, expected 4", phase,
-                     drain_credit));
+    if (drain_credit !== 3'(idle_credits)) begin
+      fail($sformatf("%s: engine 0's drain holds %0d output credits with the design idle, expected %0d", phase,
+                     drain_credit, idle_credits));
     end
     blocks_expected += block_count;
     expect_blocks(blocks_expected);
@@ -564,6 +565,9 @@ module tb_credit_stall;
     void'($value$plusargs("cases=%s", case_folder));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("hold=%d", hold_cycles));
+    void'($value$plusargs("credits=%d", idle_credits));
+    // Open each stall one beat more before the block's end than the drain has credits
+    lead_beats = idle_credits + 1;
     void'($value$plusargs("stall_case=%s", stall_case));
     void'($value$plusargs("random_case=%s", random_case));
     drive_random_state ^= seed * 32'h0101_0101;

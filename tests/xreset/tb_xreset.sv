@@ -334,10 +334,12 @@ module tb_xreset;
     if (beats < sent + 20) begin
       fail("core reset: the record before it gave fewer than 20 beats");
     end
+    // Drop the expected beats between edges, since a beat is taken at every edge
+    @(negedge core_clk);
     expected.delete();
 
     // Assert between edges, as the pin is asynchronous
-    #(CORE_PERIOD * 0.37);
+    #(CORE_PERIOD * 0.12);
     core_rst_n = 1'b0;
     $display("xreset: core_rst_n asserted alone in mid-traffic, after %0d beats of %0d", beats - sent,
              decoded_beats.size());

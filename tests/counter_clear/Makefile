@@ -1,0 +1,107 @@
+# Counter clear simulation
+
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../..)
+include $(ROOT)/tools/sim.mk
+
+SHELL := /bin/bash
+NAME := counter_clear
+HERE := $(ROOT)/tests/$(NAME)
+SIM_BUILD ?= $(ROOT)/build/$(NAME)
+BUILD := $(SIM_BUILD)
+PYTHON ?= python3
+CASES := $(ROOT)/tests/cases
+
+# Kit models, read in place
+KIT_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+MODELS := $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v
+
+# Mended sources, and release 1.1.1's, whose counters clear at the reset's own time
+LP_SOURCE ?= $(ROOT)/build/lp/src
+BEFORE_SOURCE ?= $(ROOT)/build/eco2/src
+
+# Files of the low-power top, with their source root swapped for the one given
+design_files = $(shell cd $(ROOT) && $(PYTHON) -c 'import json; print(" ".join(f.replace("build/lp/src", "$(1)", 1) for f in json.load(open("designs/hinterland_t1_lp.json"))["files"]))')
+
+# A zero-delay run cannot show a torn snapshot, so a counter bit that changes off a
+# rising core_clk edge stands for the fault that the mend removes
+EXPECTED_FAILURE := ^counter_clear: FAIL: counter bits change at .* after the rising core_clk edge
+
+# Lag of the planted snapshot skew, longer than the reset's lead on the edge
+LAG ?= 0.5
+
+# A read that shows a torn snapshot fails the bench with this line
+TORN_FAILURE := ^ERROR: .*counter clear: BLOCKS reads [0-9a-f]+ .* after core_rst_n fell, count before the reset
+
+.PHONY: all lp before torn torn-lp torn-before clean
+
+all: lp before torn
+
+# Fail at once on a missing input, since a run without it proves nothing
+define need
+	@for file in $(1); do [ -f "$$file" ] || { echo "FAIL: $(NAME) input $$file is missing"; exit 1; }; done
+endef
+
+# Run the bench: run name, what it runs on, file list
+# The exit code, the run time and the log are left in the run's folder.
+define run
+	$(call need,$(MODELS) $$(cat $(3)) $(HERE)/tb_$(NAME).sv $(CASES)/$(NAME).cs.hex $(CASES)/$(NAME).cf.hex)
+	@echo "$(NAME): running $(1) on $(2)"
+	@start=$$(date +%s); \
+	  $(call run_sim,$(SIM_RTL),tb_$(NAME),$(HERE),$(MODELS) -f $(3) $(HERE)/tb_$(NAME).sv \
+	    +cases=$(CASES),$(BUILD)/$(1)/sim.log); \
+	  echo $$? > $(BUILD)/$(1)/status; \
+	  echo $$(( $$(date +%s) - start )) > $(BUILD)/$(1)/seconds; \
+	  grep -E "^counter clear|^counter_clear|^ERROR" $(BUILD)/$(1)/sim.log; \
+	  echo "$(NAME): $(1) ran $$(cat $(BUILD)/$(1)/seconds) s, exit $$(cat $(BUILD)/$(1)/status)"
+endef
+
+# Run the bench on a source root: run name, source root
+define simulate
+	@mkdir -p $(BUILD)/$(1)
+	@printf '%s\n' $(call design_files,$(2)) > $(BUILD)/$(1)/files.f
+	$(call run,$(1),$(2),$(BUILD)/$(1)/files.f)
+endef
+
+# Run the bench with the snapshot's low bytes taken late: run name, source root
+define simulate_torn
+	@rm -rf $(BUILD)/$(1) && mkdir -p $(BUILD)/$(1)
+	@cd $(ROOT) && $(PYTHON) $(HERE)/plant_torn_snapshot.py designs/hinterland_t1_lp.json $(2) $(BUILD)/$(1)/rtl \
+	  --lag $(LAG) --list $(BUILD)/$(1)/files.f
+	$(call run,$(1),$(2) with the snapshot's low bytes $(LAG) ns late,$(BUILD)/$(1)/files.f)
+endef
+
+lp:
+	$(call simulate,lp,$(LP_SOURCE))
+	@if [ "$$(cat $(BUILD)/lp/status)" = 0 ] && grep -q "^$(NAME): PASS" $(BUILD)/lp/sim.log \
+	    && ! grep -q "^ERROR" $(BUILD)/lp/sim.log; then \
+	  echo "$(NAME): PASS"; \
+	else echo "FAIL: $(NAME) on $(LP_SOURCE), see $(BUILD)/lp/sim.log"; exit 1; fi
+
+# The release before the mend must fail, and for a counter that changes off a clock edge
+before:
+	$(call simulate,before,$(BEFORE_SOURCE))
+	@if [ "$$(cat $(BUILD)/before/status)" != 0 ] && grep -qE "$(EXPECTED_FAILURE)" $(BUILD)/before/sim.log; then \
+	  echo "$(NAME): before PASS, the bench failed as expected: $$(grep -m1 -E "$(EXPECTED_FAILURE)" $(BUILD)/before/sim.log)"; \
+	else echo "FAIL: $(NAME) on $(BEFORE_SOURCE) did not fail with a counter change off a clock edge, see $(BUILD)/before/sim.log"; exit 1; fi
+
+# The AHB read check, seen to fail: with the snapshot's low bytes taken late, the
+# release before the mend shows a torn BLOCKS, and the mended counters do not
+torn: torn-before torn-lp
+
+torn-lp:
+	$(call simulate_torn,torn_lp,$(LP_SOURCE))
+	@if [ "$$(cat $(BUILD)/torn_lp/status)" = 0 ] && grep -q "^$(NAME): PASS" $(BUILD)/torn_lp/sim.log \
+	    && ! grep -q "^ERROR" $(BUILD)/torn_lp/sim.log; then \
+	  echo "$(NAME): torn-lp PASS, no torn read"; \
+	else echo "FAIL: $(NAME) torn-lp on $(LP_SOURCE), see $(BUILD)/torn_lp/sim.log"; exit 1; fi
+
+torn-before:
+	$(call simulate_torn,torn_before,$(BEFORE_SOURCE))
+	@if [ "$$(cat $(BUILD)/torn_before/status)" != 0 ] && grep -qE "$(TORN_FAILURE)" $(BUILD)/torn_before/sim.log; then \
+	  echo "$(NAME): torn-before PASS, the torn read was caught: $$(grep -m1 -E "$(TORN_FAILURE)" $(BUILD)/torn_before/sim.log)"; \
+	else echo "FAIL: $(NAME) torn-before on $(BEFORE_SOURCE) showed no torn read, see $(BUILD)/torn_before/sim.log"; exit 1; fi
+
+clean:
+	rm -rf $(BUILD)

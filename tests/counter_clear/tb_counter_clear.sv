@@ -1,0 +1,489 @@
+// Counter clear testbench
+`timescale 1ns/1ps
+
+module tb_counter_clear;
+
+  localparam int CaseLines = 65536;
+  localparam logic [67:0] WordEnd = {4'h8, 64'h0};
+  localparam logic [4:0] AddressStatus = 5'h08;
+  localparam logic [4:0] AddressSkipped = 5'h0C;
+  localparam logic [4:0] AddressBlocks = 5'h10;
+  localparam real CorePeriod = 7.407;
+  localparam real HclkHalfPeriod = 10.0;
+  localparam int MaxErrors = 8;
+
+  // Ports
+  logic        core_clk = 1'b0;
+  logic        hclk = 1'b0;
+  logic        core_rst_n = 1'b1;
+  logic        hresetn = 1'b1;
+  logic        cs_valid = 1'b0;
+  logic        cs_ready;
+  logic [63:0] cs_data = 64'd0;
+  logic        cs_last = 1'b0;
+  logic        cf_valid;
+  logic        cf_ready = 1'b1;
+  logic [63:0] cf_data;
+  logic [15:0] cf_tag;
+  logic        cf_last;
+  logic        cf_skipped;
+  logic        hsel = 1'b0;
+  logic [4:0]  haddr = 5'd0;
+  logic [1:0]  htrans = 2'd0;
+  logic        hwrite = 1'b0;
+  logic [2:0]  hsize = 3'd2;
+  logic [31:0] hwdata = 32'd0;
+  logic [31:0] hrdata;
+  logic        hreadyout;
+  logic        hresp;
+  logic [5:0]  scan_out;
+  logic        test_mode = 1'b0;
+
+  hinterland_t1 dut (
+    .core_clk   (core_clk),
+    .core_rst_n (core_rst_n),
+    .hclk       (hclk),
+    .hresetn    (hresetn),
+    .cs_valid   (cs_valid),
+    .cs_ready   (cs_ready),
+    .cs_data    (cs_data),
+    .cs_last    (cs_last),
+    .cf_valid   (cf_valid),
+    .cf_ready   (cf_ready),
+    .cf_data    (cf_data),
+    .cf_tag     (cf_tag),
+    .cf_last    (cf_last),
+    .cf_skipped (cf_skipped),
+    .hsel       (hsel),
+    .haddr      (haddr),
+    .htrans     (htrans),
+    .hwrite     (hwrite),
+    .hsize      (hsize),
+    .hwdata     (hwdata),
+    .hready     (1'b1),
+    .hrdata     (hrdata),
+    .hreadyout  (hreadyout),
+    .hresp      (hresp),
+    .scan_en    (1'b0),
+    .test_mode  (test_mode),
+    .scan_in    (6'd0),
+    .scan_out   (scan_out)
+  );
+
+  // Run options
+  string case_folder = "tests/cases";
+  int hang_cycles = 100_000;
+
+  // Clocks, with hclk out of phase with core_clk
+  initial begin
+    forever #(CorePeriod / 2.0) core_clk = ~core_clk;
+  end
+
+  initial begin
+    #3.3;
+    forever #(HclkHalfPeriod) hclk = ~hclk;
+  end
+
+  // Assert both resets just after time 0, so that every asynchronous reset sees an edge
+  initial begin
+    #0.001;
+    core_rst_n = 1'b0;
+    hresetn = 1'b0;
+  end
+
+  // Verdict
+  int errors = 0;
+  string first_failure = "";
+
+  task automatic fail(input string message);
+    errors++;
+    if (first_failure == "") begin
+      first_failure = message;
+    end
+    $error("counter clear: %s", message);
+    if (errors >= MaxErrors) begin
+      finish_bench();
+    end
+  endtask
+
+  task automatic finish_bench();
+    if (errors == 0) begin
+      $display("counter_clear: PASS");
+    end else begin
+      $display("counter_clear: FAIL: %s (%0d errors)", first_failure, errors);
+    end
+    $finish;
+  endtask
+
+  // Case
+  logic [67:0] cs_words [CaseLines];
+  logic [87:0] cf_beats [CaseLines];
+  int record_first_word [$];
+  int record_last_word [$];
+  int record_first_beat [$];
+  int record_last_beat [$];
+  string case_name;
+
+  task automatic load_case(input string name);
+    string path;
+    int words;
+    int beats;
+    for (int i = 0; i < CaseLines; i++) begin
+      cs_words[i] = WordEnd;
+      cf_beats[i] = {8'h80, 80'd0};
+    end
+    path = {case_folder, "/", name, ".cs.hex"};
+    $readmemh(path, cs_words);
+    path = {case_folder, "/", name, ".cf.hex"};
+    $readmemh(path, cf_beats);
+
+    // Find each record's words and beats
+    words = 0;
+    while (words < CaseLines && cs_words[words] !== WordEnd) begin
+      if (words == 0 || cs_words[words - 1][64]) begin
+        record_first_word.push_back(words);
+      end
+      if (cs_words[words][64]) begin
+        record_last_word.push_back(words);
+      end
+      words++;
+    end
+    beats = 0;
+    while (beats < CaseLines && !cf_beats[beats][87]) begin
+      if (beats == 0 || cf_beats[beats - 1][80]) begin
+        record_first_beat.push_back(beats);
+      end
+      if (cf_beats[beats][80]) begin
+        record_last_beat.push_back(beats);
+      end
+      beats++;
+    end
+    if (words == 0 || beats == 0 || words == CaseLines || beats == CaseLines
+        || record_last_word.size() != record_first_word.size()
+        || record_last_beat.size() != record_last_word.size()) begin
+      fail($sformatf("case %s in %s is missing or unreadable (%0d words, %0d beats)", name, case_folder,
+                     words, beats));
+      finish_bench();
+    end
+    case_name = name;
+    $display("counter clear: case %s, %0d records, %0d words, %0d beats", name, record_last_word.size(), words,
+             beats);
+  endtask
+
+  // Stream state
+  longint core_cycle = 0;
+  int     cs_queue [$];
+  int     cf_queue [$];
+  bit     cs_handshake = 1'b0;
+  bit     cf_handshake = 1'b0;
+  string  phase = "start-up";
+  longint last_progress = 0;
+  int     beats_checked = 0;
+
+  task automatic send_record(input int record);
+    for (int i = record_first_word[record]; i <= record_last_word[record]; i++) begin
+      cs_queue.push_back(i);
+    end
+    for (int i = record_first_beat[record]; i <= record_last_beat[record]; i++) begin
+      cf_queue.push_back(i);
+    end
+  endtask
+
+  // Judge the beat that the next rising edge takes
+  task automatic judge_beat();
+    int index;
+    logic [87:0] expected;
+    if (cf_queue.size() == 0) begin
+      fail($sformatf("beat not expected: tag %h last %b skipped %b data %h", cf_tag, cf_last, cf_skipped, cf_data));
+      return;
+    end
+    index = cf_queue.pop_front();
+    expected = cf_beats[index];
+    beats_checked++;
+    if (cf_last !== expected[80] || cf_skipped !== expected[81] || cf_tag !== expected[79:64]
+        || cf_data !== expected[63:0]) begin
+      fail($sformatf("%s: %s beat %0d: got tag %h last %b skipped %b data %h, expected tag %h last %b skipped %b data %h",
+                     phase, case_name, index, cf_tag, cf_last, cf_skipped, cf_data, expected[79:64], expected[80],
+                     expected[81], expected[63:0]));
+    end
+  endtask
+
+  // Account for the last rising edge and drive the next one, at each falling edge
+  always @(negedge core_clk) begin
+    core_cycle++;
+    if (cs_handshake) begin
+      void'(cs_queue.pop_front());
+      last_progress = core_cycle;
+    end
+    if (cf_handshake) begin
+      last_progress = core_cycle;
+    end
+
+    // Hold a word until it is taken
+    if (cs_queue.size() > 0) begin
+      cs_valid = 1'b1;
+      cs_data = cs_words[cs_queue[0]][63:0];
+      cs_last = cs_words[cs_queue[0]][64];
+    end else begin
+      cs_valid = 1'b0;
+      cs_data = 64'd0;
+      cs_last = 1'b0;
+    end
+
+    cs_handshake = cs_valid && cs_ready === 1'b1;
+    cf_handshake = cf_valid === 1'b1 && cf_ready;
+    if (cf_valid === 1'bx) begin
+      fail("cf_valid unknown");
+    end
+    if (cf_handshake) begin
+      judge_beat();
+    end
+  end
+
+  // Wait until every word is taken and every beat received, and fail on a hang
+  task automatic wait_drained(input string what);
+    last_progress = core_cycle;
+    while (cs_queue.size() > 0 || cf_queue.size() > 0) begin
+      @(posedge core_clk);
+      if (core_cycle - last_progress > hang_cycles) begin
+        fail($sformatf("%s: hang, %0d words and %0d beats outstanding after %0d cycles without progress", what,
+                       cs_queue.size(), cf_queue.size(), hang_cycles));
+        finish_bench();
+      end
+    end
+  endtask
+
+  // AHB master, one transfer at a time
+  task automatic ahb_transfer(input bit write, input logic [4:0] address, input logic [31:0] data,
+                              output logic [31:0] read_data);
+    @(negedge hclk);
+    hsel = 1'b1;
+    haddr = address;
+    htrans = 2'b10;
+    hwrite = write;
+    hsize = 3'd2;
+    @(negedge hclk);
+    read_data = hrdata;
+    hsel = 1'b0;
+    htrans = 2'b00;
+    hwrite = 1'b0;
+    hwdata = write ? data : 32'd0;
+  endtask
+
+  task automatic wait_status_clear(input string what);
+    logic [31:0] status;
+    for (int i = 0; i < 200; i++) begin
+      ahb_transfer(1'b0, AddressStatus, 32'd0, status);
+      if (status == 32'd0) begin
+        return;
+      end
+    end
+    fail($sformatf("%s: STATUS still %h", what, status));
+    finish_bench();
+  endtask
+
+  // Watch every bit of both counters, which may change only at a rising core_clk edge
+  // The paths name the RTL hierarchy, so the bench runs on RTL only.
+  wire [31:0] core_skipped = dut.u_cfg_cdc.core_skipped;
+  wire [31:0] core_records = dut.u_cfg_cdc.core_records;
+  realtime last_rise = -1.0;
+  bit watching = 1'b0;
+  logic [31:0] seen_skipped = 32'd0;
+  logic [31:0] seen_records = 32'd0;
+  int off_edge_changes = 0;
+
+  always @(posedge core_clk) begin
+    last_rise = $realtime;
+  end
+
+  always @(core_skipped or core_records) begin
+    if (watching && $realtime != last_rise) begin
+      off_edge_changes++;
+      fail($sformatf("counter bits change at %.3f ns, %.3f ns after the rising core_clk edge at %.3f ns: core_skipped %h -> %h (bits %h), core_records %h -> %h (bits %h)",
+                     $realtime, $realtime - last_rise, last_rise, seen_skipped, core_skipped,
+                     seen_skipped ^ core_skipped, seen_records, core_records, seen_records ^ core_records));
+    end
+    seen_skipped = core_skipped;
+    seen_records = core_records;
+  end
+
+  // Drop the stream as a core reset does
+  task automatic drop_stream();
+    cs_queue.delete();
+    cf_queue.delete();
+    cs_valid = 1'b0;
+    cs_handshake = 1'b0;
+    cf_handshake = 1'b0;
+  endtask
+
+  // Read BLOCKS and SKIPPED in turn over AHB while a reset window is open
+  // After the reset falls, each read must show the count before the reset, an
+  // earlier snapshot of it, or 0, never less than the last read, and 0 once read.
+  bit reading = 1'b0;
+  bit reset_fallen = 1'b0;
+  realtime fall_time = 0.0;
+  logic [31:0] count_at_fall [2];
+  int reads_after_fall = 0;
+  int zero_reads = 0;
+
+  task automatic read_counters();
+    logic [31:0] value;
+    logic [31:0] floor [2];
+    bit cleared [2];
+    logic [4:0] address;
+    int which = 0;
+    floor[0] = 32'd0;
+    floor[1] = 32'd0;
+    cleared[0] = 1'b0;
+    cleared[1] = 1'b0;
+    reads_after_fall = 0;
+    zero_reads = 0;
+    while (reading) begin
+      address = which == 0 ? AddressBlocks : AddressSkipped;
+      ahb_transfer(1'b0, address, 32'd0, value);
+      if (!reset_fallen) begin
+        if (value < floor[which]) begin
+          fail($sformatf("%s reads %h after %h, before the reset", which == 0 ? "BLOCKS" : "SKIPPED", value,
+                         floor[which]));
+        end
+        floor[which] = value;
+      end else begin
+        reads_after_fall++;
+        if (value == 32'd0) begin
+          cleared[which] = 1'b1;
+          zero_reads++;
+        end else if (cleared[which] || value < floor[which] || value > count_at_fall[which]) begin
+          fail($sformatf("%s reads %h %.1f ns after core_rst_n fell, count before the reset %h, last read %h%s",
+                         which == 0 ? "BLOCKS" : "SKIPPED", value, $realtime - fall_time, count_at_fall[which],
+                         floor[which], cleared[which] ? ", 0 read already" : ""));
+        end else begin
+          floor[which] = value;
+        end
+        if (value != 32'd0 && $realtime - fall_time > 10 * 2.0 * HclkHalfPeriod) begin
+          fail($sformatf("%s reads %h %.1f ns after core_rst_n fell, more than 10 hclk cycles",
+                         which == 0 ? "BLOCKS" : "SKIPPED", value, $realtime - fall_time));
+        end
+      end
+      which = 1 - which;
+    end
+  endtask
+
+  // Leave reset
+  task automatic start_up();
+    repeat (4) @(negedge hclk);
+    hresetn = 1'b1;
+    repeat (3) @(negedge core_clk);
+    core_rst_n = 1'b1;
+    wait_status_clear("start-up");
+    $display("counter clear: both resets released, CONTROL at its reset value");
+  endtask
+
+  task automatic wait_records(input logic [31:0] count);
+    while (core_records < count) begin
+      @(negedge core_clk);
+      if (cf_queue.size() == 0) begin
+        fail($sformatf("%s: the case ended with core_records %h", phase, core_records));
+        finish_bench();
+      end
+    end
+  endtask
+
+  // Send the case, and drop core_rst_n a given time before a rising edge at which a
+  // record leaves and a snapshot is loaded, once BLOCKS has passed 0x103
+  task automatic reset_while_counting(input int run, input real lead_ns);
+    int tries = 0;
+    bit record_leaving;
+    phase = $sformatf("reset %0d", run);
+    for (int record = 0; record < record_last_word.size(); record++) begin
+      send_record(record);
+    end
+    wait_records(32'h0000_00F0);
+
+    // Read the counters over AHB across the reset
+    reset_fallen = 1'b0;
+    reading = 1'b1;
+    fork
+      read_counters();
+    join_none
+    wait_records(32'h0000_0103);
+
+    // Find an edge that loads a snapshot while a record leaves
+    do begin
+      @(posedge core_clk);
+      #(CorePeriod - lead_ns);
+      record_leaving = dut.u_cfg_cdc.record_sent === 1'b1;
+      tries++;
+    end while (!(dut.u_cfg_cdc.status_send === 1'b1 && record_leaving) && tries < 400);
+    if (tries >= 400) begin
+      fail($sformatf("%s: no edge with a snapshot and a leaving record in 400 cycles", phase));
+      finish_bench();
+    end
+    count_at_fall[0] = core_records;
+    count_at_fall[1] = core_skipped;
+    fall_time = $realtime;
+    reset_fallen = 1'b1;
+    core_rst_n = 1'b0;
+    drop_stream();
+    $display("counter clear: %s: core_rst_n falls at %.3f ns, %.3f ns before a rising edge with a snapshot and a record leaving, core_records %h, core_skipped %h",
+             phase, fall_time, lead_ns, count_at_fall[0], count_at_fall[1]);
+
+    // Hold the reset past the reads' limit, then release it between edges
+    repeat (40) @(posedge hclk);
+    reading = 1'b0;
+    repeat (3) @(posedge hclk);
+    $display("counter clear: %s: %0d counter reads after the fall, %0d of them 0", phase, reads_after_fall,
+             zero_reads);
+    if (zero_reads == 0) begin
+      fail($sformatf("%s: no counter read 0 after the reset", phase));
+    end
+    @(posedge core_clk);
+    #(2.1 + run);
+    core_rst_n = 1'b1;
+    reset_fallen = 1'b0;
+    repeat (10) @(posedge core_clk);
+  endtask
+
+  // Send records after the last reset, check their beats and that both counters count from 0
+  task automatic count_again(input int records);
+    logic [31:0] blocks;
+    logic [31:0] skipped;
+    int skipped_expected = 0;
+    phase = "after the resets";
+    for (int record = 0; record < records; record++) begin
+      send_record(record);
+      skipped_expected += int'(cf_beats[record_first_beat[record]][81]);
+    end
+    wait_drained(phase);
+    repeat (40) @(posedge core_clk);
+    ahb_transfer(1'b0, AddressBlocks, 32'd0, blocks);
+    ahb_transfer(1'b0, AddressSkipped, 32'd0, skipped);
+    $display("counter clear: %s: %0d records sent, BLOCKS %0d, SKIPPED %0d, %0d beats checked", phase, records,
+             blocks, skipped, beats_checked);
+    if (blocks !== records || skipped !== skipped_expected) begin
+      fail($sformatf("%s: BLOCKS %0d and SKIPPED %0d, expected %0d and %0d", phase, blocks, skipped, records,
+                     skipped_expected));
+    end
+  endtask
+
+  initial begin
+    real leads [3] = '{0.2, 0.3, 0.45};
+    void'($value$plusargs("cases=%s", case_folder));
+    load_case("counter_clear");
+    start_up();
+    watching = 1'b1;
+    for (int run = 0; run < 3; run++) begin
+      reset_while_counting(run, leads[run]);
+    end
+    count_again(40);
+    $display("counter clear: %0d counter changes off a rising core_clk edge", off_edge_changes);
+    finish_bench();
+  end
+
+  // Stop a run that overstays
+  initial begin
+    #(5_000_000.0);
+    fail("time limit of 5 ms simulated time reached");
+    finish_bench();
+  end
+
+endmodule
