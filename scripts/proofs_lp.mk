@@ -8,9 +8,10 @@ prove_lp = python3 tests/proofs_lp/prove_lp.py --original $(ECO2_SRC)/rtl --deri
 
 .PHONY: prove-lp $(addprefix prove-lp-,$(PROOF_LP_UNITS))
 
-# Prove each changed unit of the derivative equal to release 1.1.1's at its outputs, and
-# see each proof fail on its planted wrong enables. Every run takes one solver thread,
-# and PROOF_LP_JOBS of them run at once.
+# Prove each changed unit of the derivative equal to release 1.1.1's at its outputs, the
+# drain equal to its own copy that sees read data only with bk_rvalid, and see each proof
+# fail on its planted wrong enables. Every run takes one solver thread, and PROOF_LP_JOBS
+# of them run at once.
 prove-lp: $(ECO2_SRC)/patched $(LP_SRC)/patched
 	@$(prove_lp)
 

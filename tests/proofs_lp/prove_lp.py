@@ -19,6 +19,7 @@ GATE = "t1_clock_gate"
 GATE_MODEL = "clock_gate.v"
 FAULT_ENGINE = "abc bmc3"
 MAX_JOBS = 6
+REFERENCES = {"release": "release 1.1.1", "derivative": "the derivative's own copy"}
 FLOP_TYPES = ("$dff", "$adff", "$aldff", "$dffe", "$adffe", "$aldffe", "$sdff", "$sdffe", "$sdffce", "$dlatch")
 print_lock = threading.Lock()
 
@@ -38,6 +39,14 @@ def run(command, log, timeout, cwd=None):
             return subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, cwd=cwd, timeout=timeout).returncode
         except subprocess.TimeoutExpired:
             return None
+
+
+# Read which sources a proof takes its reference copy from
+def reference(proof, name):
+    side = proof.get("original", "release")
+    if side not in REFERENCES:
+        raise ProofError("%s: original is %s, and only %s are known" % (name, side, " or ".join(sorted(REFERENCES))))
+    return side
 
 
 # Replace a run of lines, found by their text, which must stand exactly once
@@ -158,9 +167,10 @@ def read_unit(proof, name, side, files, folder):
     return registers, ports, undriven, gates
 
 
-# Write the miter of release 1.1.1's unit and the derivative's
+# Write the miter of the reference unit and the derivative's
 def write_miter(proof, name, original, derivative, path):
     unit = proof["unit"]
+    against = REFERENCES[reference(proof, name)]
     clock = proof.get("clock", "clk")
     reset = proof.get("reset", "rst_n")
     parameters = proof.get("parameters", {})
@@ -209,7 +219,7 @@ def write_miter(proof, name, original, derivative, path):
         source = qualifier if ports[qualifier][0] == "input" else "%s_%s" % (copy, qualifier)
         return bits, source
 
-    text = ["// Miter of %s in release 1.1.1 and in the derivative" % unit, "module miter ("]
+    text = ["// Miter of %s in the derivative and in %s" % (unit, against), "module miter ("]
     text.append(",\n".join(["  input logic %s%s" % (width(bits), port) for port, bits in inputs]
                            + ["  input logic %s%s_invalid" % (width(bits), port) for port, bits in free]
                            + ["  input logic [63:0] read_data_%d" % number for number in range(len(macros))]))
@@ -532,12 +542,14 @@ def prepare(proof, name, original_rtl, derivative_rtl, folder, mode, fault):
         if not (HERE / proof["checks"]).is_file():
             raise ProofError("%s: no %s" % (name, HERE / proof["checks"]))
         shutil.copy(HERE / proof["checks"], folder / proof["checks"])
-    original_files, _ = copy_sources(proof, name, "original", original_rtl, folder, None)
+    reference_rtl = derivative_rtl if reference(proof, name) == "derivative" else original_rtl
+    original_files, _ = copy_sources(proof, name, "original", reference_rtl, folder, None)
     derivative_files, changed_line = copy_sources(proof, name, "derivative", derivative_rtl, folder, fault)
     original = read_unit(proof, name, "original", original_files, folder)
     derivative = read_unit(proof, name, "derivative", derivative_files, folder)
     if original[3]:
-        raise ProofError("%s: release 1.1.1's %s has clock gates %s, which the proof does not model" % (name, proof["unit"], original[3]))
+        raise ProofError("%s: the reference %s from %s has clock gates %s, which the proof does not model" % (
+            name, proof["unit"], REFERENCES[reference(proof, name)], original[3]))
     common, compared = write_miter(proof, name, original, derivative, folder / "miter.sv")
 
     # Flatten the miter and check that every net has a driver
@@ -618,9 +630,10 @@ def solve(folder, timeout):
     return status, step, failed, seconds
 
 
-# Prove the derivative's unit equal to release 1.1.1's
+# Prove the derivative's unit equal to its reference
 def prove_unit(name, proof, original_rtl, derivative_rtl, out):
-    say("proof %s: started, %s by %d-induction" % (name, proof["unit"], proof["depth"]))
+    say("proof %s: started, %s against %s by %d-induction" % (
+        name, proof["unit"], REFERENCES[reference(proof, name)], proof["depth"]))
     try:
         facts = prepare(proof, name, original_rtl, derivative_rtl, out, "prove", None)
     except ProofError as error:
@@ -690,6 +703,11 @@ def main():
             sys.exit(1)
         if not config[name].get("fault"):
             print("prove-lp: %s has no planted fault" % name)
+            sys.exit(1)
+        try:
+            reference(config[name], name)
+        except ProofError as error:
+            print("prove-lp: %s" % error)
             sys.exit(1)
     cases = args.case or ["proof", "fault"]
     jobs = max(1, min(args.jobs, MAX_JOBS))
