@@ -270,6 +270,7 @@ def main():
     parser.add_argument("--rtl", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--case", choices=["survivor", "fault"], action="append")
+    parser.add_argument("--lines", help="TOML of the changed lines' numbers in another copy of the RTL")
     parser.add_argument("proofs", nargs="*")
     args = parser.parse_args()
 
@@ -283,6 +284,18 @@ def main():
     if not (HERE / "proofs.toml").is_file():
         fail("no %s" % (HERE / "proofs.toml"))
     config = tomllib.loads((HERE / "proofs.toml").read_text())
+
+    # Take the line numbers of another copy, whose lines may stand elsewhere
+    if args.lines:
+        if not Path(args.lines).is_file():
+            fail("no %s" % args.lines)
+        for name, moved in tomllib.loads(Path(args.lines).read_text()).items():
+            if name not in config:
+                fail("%s: no proof named %s" % (args.lines, name))
+            for case, entry in moved.items():
+                if case not in ("survivor", "fault") or set(entry) != {"line"}:
+                    fail("%s: %s.%s may give only a survivor's or a fault's line" % (args.lines, name, case))
+                config[name][case]["line"] = entry["line"]
     names = args.proofs or list(config)
     for name in names:
         if name not in config:
