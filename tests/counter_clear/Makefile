@@ -34,7 +34,7 @@ LAG ?= 0.5
 # A read that shows a torn snapshot fails the bench with this line
 TORN_FAILURE := ^ERROR: .*counter clear: BLOCKS reads [0-9a-f]+ .* after core_rst_n fell, count before the reset
 
-.PHONY: all lp before torn torn-lp torn-before clean
+.PHONY: all lp before torn torn-lp torn-before testmode clean
 
 all: lp before torn
 
@@ -43,25 +43,33 @@ define need
 	@for file in $(1); do [ -f "$$file" ] || { echo "FAIL: $(NAME) input $$file is missing"; exit 1; }; done
 endef
 
-# Run the bench: run name, what it runs on, file list
+# Run the bench: run name, what it runs on, file list, extra options
 # The exit code, the run time and the log are left in the run's folder.
 define run
 	$(call need,$(MODELS) $$(cat $(3)) $(HERE)/tb_$(NAME).sv $(CASES)/$(NAME).cs.hex $(CASES)/$(NAME).cf.hex)
 	@echo "$(NAME): running $(1) on $(2)"
 	@start=$$(date +%s); \
 	  $(call run_sim,$(SIM_RTL),tb_$(NAME),$(HERE),$(MODELS) -f $(3) $(HERE)/tb_$(NAME).sv \
-	    +cases=$(CASES),$(BUILD)/$(1)/sim.log); \
+	    +cases=$(CASES) $(4),$(BUILD)/$(1)/sim.log); \
 	  echo $$? > $(BUILD)/$(1)/status; \
 	  echo $$(( $$(date +%s) - start )) > $(BUILD)/$(1)/seconds; \
 	  grep -E "^counter clear|^counter_clear|^ERROR" $(BUILD)/$(1)/sim.log; \
 	  echo "$(NAME): $(1) ran $$(cat $(BUILD)/$(1)/seconds) s, exit $$(cat $(BUILD)/$(1)/status)"
 endef
 
-# Run the bench on a source root: run name, source root
+# Run the bench on a source root: run name, source root, extra options
 define simulate
 	@mkdir -p $(BUILD)/$(1)
 	@printf '%s\n' $(call design_files,$(2)) > $(BUILD)/$(1)/files.f
-	$(call run,$(1),$(2),$(BUILD)/$(1)/files.f)
+	$(call run,$(1),$(2),$(BUILD)/$(1)/files.f,$(3))
+endef
+
+# Judge a run that must pass: run name, what it ran on
+define expect_pass
+	@if [ "$$(cat $(BUILD)/$(1)/status)" = 0 ] && grep -q "^$(NAME): PASS" $(BUILD)/$(1)/sim.log \
+	    && ! grep -q "^ERROR" $(BUILD)/$(1)/sim.log; then \
+	  echo "$(NAME): $(1) PASS"; \
+	else echo "FAIL: $(NAME) $(1) on $(2), see $(BUILD)/$(1)/sim.log"; exit 1; fi
 endef
 
 # Run the bench with the snapshot's low bytes taken late: run name, source root
@@ -74,10 +82,15 @@ endef
 
 lp:
 	$(call simulate,lp,$(LP_SOURCE))
-	@if [ "$$(cat $(BUILD)/lp/status)" = 0 ] && grep -q "^$(NAME): PASS" $(BUILD)/lp/sim.log \
-	    && ! grep -q "^ERROR" $(BUILD)/lp/sim.log; then \
-	  echo "$(NAME): PASS"; \
-	else echo "FAIL: $(NAME) on $(LP_SOURCE), see $(BUILD)/lp/sim.log"; exit 1; fi
+	$(call expect_pass,lp,$(LP_SOURCE))
+	@echo "$(NAME): PASS"
+
+# Test mode: a pulse on either reset pin right after a record's last beat is taken, and
+# power-up with a pulse that no core_clk edge sees, must leave the counters at 0 and
+# STATUS known. Release 1.3 fails it, so it stays out of all and of CI as a listed miss.
+testmode:
+	$(call simulate,lp_test_mode,$(LP_SOURCE),+test_mode)
+	$(call expect_pass,lp_test_mode,$(LP_SOURCE))
 
 # The release before the mend must fail, and for a counter that changes off a clock edge
 before:

@@ -11,6 +11,8 @@ module tb_counter_clear;
   localparam real CorePeriod = 7.407;
   localparam real HclkHalfPeriod = 10.0;
   localparam int MaxErrors = 8;
+  localparam real PulseDelay = 0.5;
+  localparam real PulseWidth = 2.0;
 
   // Ports
   logic        core_clk = 1'b0;
@@ -179,6 +181,9 @@ module tb_counter_clear;
   string  phase = "start-up";
   longint last_progress = 0;
   int     beats_checked = 0;
+  int     last_beats_judged = 0;
+  longint last_beat_cycle = 0;
+  longint previous_last_beat_cycle = 0;
 
   task automatic send_record(input int record);
     for (int i = record_first_word[record]; i <= record_last_word[record]; i++) begin
@@ -200,6 +205,11 @@ module tb_counter_clear;
     index = cf_queue.pop_front();
     expected = cf_beats[index];
     beats_checked++;
+    if (cf_last === 1'b1) begin
+      last_beats_judged++;
+      previous_last_beat_cycle = last_beat_cycle;
+      last_beat_cycle = core_cycle;
+    end
     if (cf_last !== expected[80] || cf_skipped !== expected[81] || cf_tag !== expected[79:64]
         || cf_data !== expected[63:0]) begin
       fail($sformatf("%s: %s beat %0d: got tag %h last %b skipped %b data %h, expected tag %h last %b skipped %b data %h",
@@ -465,17 +475,197 @@ module tb_counter_clear;
     end
   endtask
 
+  // Read STATUS in every hclk cycle until it reads 0, and fail on an unknown bit
+  // Back-to-back reads see every value that STATUS takes, the first snapshot's included.
+  // After a core reset, STATUS reads 0 until the first snapshot of the reset has crossed,
+  // so a run given down_first waits for CORE_DOWN to read 1 before it.
+  task automatic watch_status(input string what, input bit down_first);
+    logic [31:0] status;
+    logic [31:0] shown;
+    string history = "";
+    int reads = 0;
+    int repeats = 0;
+    int unknown_reads = 0;
+    bit down_seen = 1'b0;
+    @(negedge hclk);
+    hsel = 1'b1;
+    haddr = AddressStatus;
+    htrans = 2'b10;
+    hwrite = 1'b0;
+    hsize = 3'd2;
+    do begin
+      @(negedge hclk);
+      status = hrdata;
+      reads++;
+      if ($isunknown(status)) begin
+        unknown_reads++;
+        if (unknown_reads == 1) begin
+          fail($sformatf("%s: STATUS reads %h in read %0d after the release, CORE_DOWN %b, CONFIG_BUSY %b", what,
+                         status, reads, status[0], status[1]));
+        end
+      end
+      if (status[0] === 1'b1) begin
+        down_seen = 1'b1;
+      end
+
+      // Keep the values read, each with its number of reads
+      if (reads > 1 && status === shown) begin
+        repeats++;
+      end else begin
+        if (reads > 1) begin
+          history = {history, $sformatf("%h x%0d, ", shown, repeats)};
+        end
+        shown = status;
+        repeats = 1;
+      end
+    end while ((status !== 32'd0 || (down_first && !down_seen)) && reads < 400);
+    hsel = 1'b0;
+    htrans = 2'b00;
+    history = {history, $sformatf("%h x%0d", shown, repeats)};
+    $display("counter clear: %s: STATUS read in %0d hclk cycles after the release: %s", what, reads, history);
+    if (status !== 32'd0 || (down_first && !down_seen)) begin
+      fail($sformatf("%s: STATUS still %h after %0d reads%s", what, status, reads,
+                     down_seen ? "" : ", CORE_DOWN never read 1"));
+      finish_bench();
+    end
+  endtask
+
+  // Read BLOCKS, SKIPPED and STATUS once the snapshot has crossed, and expect 0 in each
+  task automatic expect_cleared(input string what, input bit down_first);
+    logic [31:0] blocks;
+    logic [31:0] skipped;
+    logic [31:0] status;
+    watch_status(what, down_first);
+    repeat (10) @(posedge hclk);
+    ahb_transfer(1'b0, AddressBlocks, 32'd0, blocks);
+    ahb_transfer(1'b0, AddressSkipped, 32'd0, skipped);
+    ahb_transfer(1'b0, AddressStatus, 32'd0, status);
+    $display("counter clear: %s: BLOCKS %h, SKIPPED %h, STATUS %h", what, blocks, skipped, status);
+    if (blocks !== 32'd0 || skipped !== 32'd0) begin
+      fail($sformatf("%s: counted after the pulse, BLOCKS %h and SKIPPED %h, expected 0 and 0", what, blocks,
+                     skipped));
+    end
+    if (status !== 32'd0) begin
+      fail($sformatf("%s: STATUS %h after the pulse, expected 0", what, status));
+    end
+  endtask
+
+  // Start in test mode from a pulse on both resets between two core_clk edges
+  // Flops without a reset hold X until loaded, so the first snapshot shows whether
+  // CORE_DOWN depends on one of them.
+  task automatic start_up_test_mode();
+    test_mode = 1'b1;
+    wait (core_rst_n === 1'b0 && hresetn === 1'b0);
+    #(PulseWidth);
+    core_rst_n = 1'b1;
+    hresetn = 1'b1;
+    if (last_rise >= 0.0) begin
+      fail($sformatf("test mode power-up: a rising core_clk edge at %.3f ns inside the reset pulse", last_rise));
+    end
+    $display("counter clear: test mode power-up: both resets low from 0.001 to %.3f ns, before the first core_clk edge",
+             $realtime);
+    expect_cleared("test mode power-up", 1'b0);
+  endtask
+
+  // Send the case's skipped records back to back, and pulse one reset pin low 0.5 ns
+  // after the edge that takes the last beat of the chosen one (counted from 1)
+  task automatic pulse_after_last_beat(input bit core_pin, input int chosen);
+    int first;
+    int sent = 0;
+    realtime edge_time;
+    logic [31:0] records_before;
+    logic [31:0] skipped_before;
+    logic [31:0] records_start;
+    logic [31:0] skipped_start;
+    bit event_held;
+    phase = $sformatf("test mode, %s pulse", core_pin ? "core_rst_n" : "hresetn");
+    first = last_beats_judged;
+    records_start = core_records;
+    skipped_start = core_skipped;
+    for (int record = 0; record < record_last_word.size(); record++) begin
+      if (cf_beats[record_first_beat[record]][81]) begin
+        send_record(record);
+        sent++;
+      end
+    end
+
+    // Find the rising edge that takes the chosen last beat, judged at the falling edge before
+    last_progress = core_cycle;
+    do begin
+      @(posedge core_clk);
+      if (core_cycle - last_progress > hang_cycles) begin
+        fail($sformatf("%s: hang, %0d of %0d last beats taken", phase, last_beats_judged - first, chosen));
+        finish_bench();
+      end
+    end while (last_beats_judged < first + chosen);
+    edge_time = $realtime;
+    #(PulseDelay);
+
+    // Pulse the pin, and drop the stream with the core
+    records_before = core_records;
+    skipped_before = core_skipped;
+    event_held = dut.u_merge.record_sent === 1'b1 && dut.u_merge.skipped_sent === 1'b1;
+    if (core_pin) begin
+      core_rst_n = 1'b0;
+      drop_stream();
+    end else begin
+      hresetn = 1'b0;
+    end
+    #(PulseWidth);
+    if (core_pin) begin
+      core_rst_n = 1'b1;
+    end else begin
+      hresetn = 1'b1;
+    end
+    if (last_rise > edge_time) begin
+      fail($sformatf("%s: a rising core_clk edge at %.3f ns inside the pulse", phase, last_rise));
+    end
+    $display("counter clear: %s: low from %.3f to %.3f ns, after the edge at %.3f ns that takes the last beat of skipped record %0d of %0d, %0d cycle(s) after the one before, core_records %h and core_skipped %h before the pulse",
+             phase, edge_time + PulseDelay, $realtime, edge_time, chosen, sent,
+             last_beat_cycle - previous_last_beat_cycle, records_before, skipped_before);
+
+    // Make sure the pulse has a count to clear and comes while the record's event is held
+    // The event path names the RTL hierarchy.
+    if (records_before != records_start + chosen - 1 || skipped_before != skipped_start + chosen - 1 || !event_held) begin
+      fail($sformatf("%s: core_records %h, core_skipped %h and both record events %b before the pulse, expected %h, %h and 1",
+                     phase, records_before, skipped_before, event_held, records_start + chosen - 1,
+                     skipped_start + chosen - 1));
+    end
+    if (!core_pin && cf_queue.size() > 0) begin
+      fail($sformatf("%s: %0d beats still expected after the pulse", phase, cf_queue.size()));
+    end
+    expect_cleared(phase, core_pin);
+  endtask
+
+  // Run the power-up pulse, a pulse on each reset pin and a count from 0, in test mode
+  // In test mode either pin clears the counters at once, so the watch on
+  // counter changes off a rising edge stays off.
+  task automatic run_test_mode();
+    int skipped_records = 0;
+    for (int record = 0; record < record_last_word.size(); record++) begin
+      skipped_records += int'(cf_beats[record_first_beat[record]][81]);
+    end
+    start_up_test_mode();
+    pulse_after_last_beat(1'b1, skipped_records / 2);
+    pulse_after_last_beat(1'b0, skipped_records);
+    count_again(40);
+  endtask
+
   initial begin
     real leads [3] = '{0.2, 0.3, 0.45};
     void'($value$plusargs("cases=%s", case_folder));
     load_case("counter_clear");
-    start_up();
-    watching = 1'b1;
-    for (int run = 0; run < 3; run++) begin
-      reset_while_counting(run, leads[run]);
+    if ($test$plusargs("test_mode")) begin
+      run_test_mode();
+    end else begin
+      start_up();
+      watching = 1'b1;
+      for (int run = 0; run < 3; run++) begin
+        reset_while_counting(run, leads[run]);
+      end
+      count_again(40);
+      $display("counter clear: %0d counter changes off a rising core_clk edge", off_edge_changes);
     end
-    count_again(40);
-    $display("counter clear: %0d counter changes off a rising core_clk edge", off_edge_changes);
     finish_bench();
   end
 
