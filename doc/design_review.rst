@@ -301,3 +301,78 @@ derivative* holds the fixes.
        ``A_REN`` high, as the macro's model does, and compare outputs in the cycles where
        they are valid. The capture enable is ``A_MEN`` and ``A_REN`` together.
      - ``make prove-lp``, each proof seen to fail on a planted wrong enable.
+
+Release 1.3 review
+==================
+
+The changes of release 1.3 were reviewed after they had been made and laid out, from the
+requirements, the plan, the interface and the RTL of the low-power copy, by working cases
+through them cycle by cycle and in simulation. The review came after the layout of run
+42. Its faults in the RTL stand in the integration guide's *Known limits* and are not
+mended in release 1.3: a layout with the mend of R3 and R6 missed hold at the top's
+``cs_data`` pins (run record *Run 42*, section "A layout not kept").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A 64x64 record of 9 decoded planes, held behind ``cf_ready`` low for 30,000
+       cycles and then released, sends its 1,024 beats in 1,085 cycles, one idle cycle a
+       group, where the plan said that only ten or more planes leave gaps.
+     - medium
+     - The plan and the interface give the read time of a group, ceil(c/4) + P + 4
+       cycles for c columns and P decoded planes, and the rule that follows from it
+       (eight planes or fewer at 16 columns).
+     - ``tests/drain_rate`` measures the 12-plane records; the 9-plane case was run in
+       the review's own bench, which is not kept.
+   * - R2
+     - A one-column record of 2 planes, decoded and then released, sends one beat in
+       every 7 cycles, and a 4x64 record of 2 planes 64 beats in 102 cycles, where the
+       interface said that decoded beats leave in every cycle.
+     - high
+     - None in release 1.3: a second receive buffer would take about 960 flops an
+       engine. The interface gives the rate of narrow groups, and the integration
+       guide lists it.
+     - The interface's formula; not judged by a bench.
+   * - R3
+     - In test mode, a skipped record's last beat is taken at an edge, and ``hresetn``
+       (or a 2 ns ``core_rst_n`` pulse) falls and rises before the next edge. The
+       counters clear at once, but ``record_sent`` and ``skipped_sent``, which have no
+       reset, still hold 1 and count at the next edge, so BLOCKS and SKIPPED read 1
+       after the reset.
+     - high, in test mode only
+     - None in release 1.3. Resetting both flags with the counters' reset mends it
+       without a change in functional use, where the counters' reset is
+       ``host_reset_n``, held for two edges after ``hresetn`` rises. Listed in the
+       integration guide.
+     - ``make -C tests/counter_clear testmode``, which fails on release 1.3 and passed
+       on the mend; a listed miss, outside CI.
+   * - R4
+     - A core reset asserted 0.5 ns after an edge T: ``count_run`` falls at T+2, and the
+       counters and the snapshot first hold 0 at T+3, the third edge after the reset,
+       where the plan said the second.
+     - low
+     - The plan and the interface say the third edge.
+     - ``tests/counter_clear``, which checks that the counters change only at edges.
+   * - R5
+     - The interface's "Where requests meet" and the plan's module table still gave the
+       beat buffer 4 places.
+     - medium
+     - Both give 6 for release 1.3.
+     - Reading.
+   * - R6
+     - In test mode at power-up, with both resets pulsed low and no ``core_clk`` edge in
+       the pulse, ``u_config_valid_sync``, which has no reset, has never been clocked,
+       and the first snapshot shows CORE_DOWN unknown for about 6 ``hclk`` cycles.
+     - low
+     - None in release 1.3. A reset of that synchronizer by the core reset mends it.
+       Listed in the integration guide.
+     - ``make -C tests/counter_clear testmode`` (STATUS reads X after the release); the
+       four-state reset simulation, whose reset sequence runs the clocks, sees no
+       unknown value.

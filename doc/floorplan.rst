@@ -273,7 +273,7 @@ The top's own logic synthesizes to 6,224 standard cells at RTL freeze (run
 of 12,000 cells.
 
 The south strip is twice as high as the north strip, because the merge holds
-a four-entry beat buffer for each engine, about 100,000 um2 of cells, and
+a four-entry beat buffer for each engine (six in release 1.3), about 100,000 um2 of cells, and
 these sit in the middle of the strip under the ``cf_`` pins. The merge's
 select then never leaves the middle of the die.
 

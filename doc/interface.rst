@@ -86,11 +86,19 @@ Records leave in the order in which their headers were taken on ``cs_``, whateve
 decodes them and however long each takes. A good record gives ``ceil(height/4) x width``
 beats, the last with ``cf_last`` = 1. A record that fails the header check, or that the
 engine finds bad, gives one beat with ``cf_skipped`` = 1, ``cf_last`` = 1, ``cf_data`` = 0
-and its tag. Beats of one record can be separated by idle cycles when its engine has not
-yet decoded them. While ``cf_ready`` is low the block stops, and every engine stops once
-its 4 beats of buffer in the merge are full. Between beats, ``cf_data``, ``cf_tag``,
-``cf_last`` and ``cf_skipped`` keep the values of the last beat presented, except that a
-core reset sets ``cf_last`` and ``cf_skipped`` to 0.
+and its tag. With ``cf_ready`` high, the beats of a record are separated by idle cycles
+while its engine has not decoded them, and once it has, they leave in every cycle as long
+as the engine reads each group of columns faster than it sends it. The engine reads a
+group of c columns (16, or fewer at a block's right edge) with P decoded magnitude planes
+in ceil(c/4) + P + 4 cycles, starting when the group before it has been handed on, and
+sends one beat a column. Records of 64 columns with eight or fewer decoded planes
+therefore leave one beat a cycle, while narrower groups and more planes leave gaps (after
+a stall, 1,024 beats of a 64x64 block in 1,271 cycles with 12 planes in the drain rate
+bench, and in the benches of the release 1.3 review 1,085 cycles with 9 planes and 16
+beats of a one-column block of 2 planes in 57). While ``cf_ready`` is low the block stops,
+and every engine stops once its 6 beats of buffer in the merge are full. Between beats,
+``cf_data``, ``cf_tag``, ``cf_last`` and ``cf_skipped`` keep the values of the last beat
+presented, except that a core reset sets ``cf_last`` and ``cf_skipped`` to 0.
 
 Latency
 =======
@@ -136,7 +144,7 @@ Records that fail the header check still pass, as long as the order queue has ro
 record already in an engine keeps its engine when ENGINE_EN changes.
 
 **STATUS.** CORE_DOWN is 1 while the core is in reset and after it, until the core has
-fetched CONTROL. It follows a core reset within 6 ``hclk`` and 3 ``core_clk`` cycles
+fetched CONTROL. It follows a core reset within 6 ``hclk`` and 5 ``core_clk`` cycles
 (8 ``hclk`` cycles at 135 and 50 MHz). CORE_DOWN reads 0 only once ``cs_ready`` is high
 again. CONFIG_BUSY is 1 from the cycle after the data phase of a CONTROL write, or after
 ``hresetn``, until the core holds that value, so a STATUS read directly behind the write
@@ -147,7 +155,12 @@ the value in its fetch before ``cs_ready`` rises.
 2^32. A record counts once its last beat has been taken on ``cf_``, and the register
 shows it within 6 ``hclk`` and 4 ``core_clk`` cycles of that edge (8 ``hclk`` cycles at
 135 and 50 MHz). Both counters are updated together, so a read of each shows a state
-that the core had.
+that the core had. A core reset clears them at a ``core_clk`` edge, the third after it
+asserts, so a read shows the count before the reset or 0. ``hresetn`` clears them at
+once, and so does either reset pin in test mode. There a record whose last beat is taken
+at the edge before a reset that ends before the next edge still counts after it, and
+after a power-up in which no ``core_clk`` edge falls in the reset, CORE_DOWN reads
+unknown in the first snapshots (*Integration guide*, "Known limits").
 
 Resets
 ======
@@ -176,11 +189,13 @@ AHB slave          answers as usual                         takes a transfer in 
 CONTROL            keeps its value, and is fetched again    0x0000_00F1, sent to the core at once;
                    by the core after the reset              the core decodes with its old value
                                                             until the new one arrives
-STATUS             CORE_DOWN = 1 within 6 ``hclk`` and 3    0x0000_0003 until the CONTROL transfer
+STATUS             CORE_DOWN = 1 within 6 ``hclk`` and 5    0x0000_0003 until the CONTROL transfer
                    ``core_clk`` cycles (8 ``hclk`` cycles   ends and the core's first snapshot
                    at 135 and 50 MHz)                       arrives
-SKIPPED, BLOCKS    read 0 within 8 ``hclk`` cycles and      0, and the counters in the core are
-                   count from there                         cleared too
+SKIPPED, BLOCKS    read 0 within 6 ``hclk`` and 5           0, and the counters in the core are
+                   ``core_clk`` cycles (8 ``hclk`` cycles   cleared too
+                   at 135 and 50 MHz) and count from
+                   there
 ================== ======================================== ========================================
 
 When both resets are low the block is in its power-up state. It leaves it as if each reset
@@ -215,7 +230,7 @@ a record arrives while every engine is busy             its header waits at the 
 a record arrives while the order queue holds 8          it waits at the parser until the merge takes the
                                                         oldest entry
 several engines finish out of order                     their beats wait in the merge, each engine stops
-                                                        when its 4 buffered beats are not taken, and records
+                                                        when its 6 buffered beats are not taken, and records
                                                         leave in the order their headers were taken
 an engine finds a dispatched record bad                 one skipped beat in the record's place in the order
 ``cf_ready`` low for a long time                        nothing is lost; ``cs_`` stalls once the engines
@@ -226,6 +241,21 @@ an engine finds a dispatched record bad                 one skipped beat in the 
 ``hresetn`` during traffic                              no beat is lost or changed; only MIDPOINT and
                                                         ENGINE_EN return to their reset values
 ======================================================= ======================================================
+
+Earlier releases
+================
+
+This document gives release 1.3, the low-power levels ``t1_engine_lp`` and
+``hinterland_t1_lp``. The levels of release 1.1.1 and before (``t1_engine``,
+``hinterland_t1`` and their kit-update and functional ECO levels) have the same ports and
+registers and differ in three ways:
+
+* Each engine starts with 4 output credits and the merge buffers 4 beats of it, so a
+  decoded record leaves at most four beats in six cycles. A record without passes leaves
+  two in three (1,024 beats in 1,533 cycles).
+* A core reset clears SKIPPED and BLOCKS at once. A snapshot taken as the reset asserts
+  can show some bits of a count cleared and others not, for one snapshot.
+* CORE_DOWN follows a core reset within 6 ``hclk`` and 3 ``core_clk`` cycles.
 
 Verification
 ============

@@ -231,8 +231,8 @@ block's last beat has been sent on ``out_``. A record with zero segment words re
 word credit.
 
 The engine sends beats on ``out_`` only while it holds an output credit. It starts with
-4 and takes one for each beat, and each ``out_credit`` pulse returns one. The merge holds
-a 4-entry buffer for each engine.
+4 (6 in release 1.3) and takes one for each beat, and each ``out_credit`` pulse returns
+one. The merge holds a buffer of as many beats for each engine.
 
 Engine
 ======
@@ -561,7 +561,7 @@ t1_dispatch             credits for each engine, repeater toward the engines, or
 t1_order_queue          engine number or skipped tag of each record in order, depth 8
 t1_merge                repeater and beat buffer for each engine, in-order merge, ``cf_`` pin
                         registers, output credits, record events for the counters
-t1_top_beat_buffer      4-entry beat buffer of one engine, its oldest beat in a register of its own
+t1_top_beat_buffer      beat buffer of one engine (4 places, 6 in release 1.3), its oldest beat in a register of its own
 t1_ahb_regs             AHB-Lite slave and register file on ``hclk``
 t1_cfg_cdc              CONTROL toward ``core_clk``, counters and core state back, toggle handshakes
 ======================= ============================================================================
@@ -619,7 +619,7 @@ reports every record whose last beat leaves on ``cf_``, and whether it was skipp
 counters SKIPPED and BLOCKS.
 
 Each beat buffer keeps its oldest beat in a head register and the three beats behind it in
-a ring, four places in all. A beat that arrives at an empty buffer goes straight into the
+a ring, four places in all (five behind it and six in all in release 1.3). A beat that arrives at an empty buffer goes straight into the
 head, so the buffer adds no cycle. The merge holds the current engine one-hot, with no bit
 set for a skipped entry, and selects among the four heads by one level of AND-OR into the
 ``cf_`` pin registers. The spare fourth cycle of the output latency is not used.
@@ -1175,8 +1175,9 @@ check-eco2 ECO_LEVEL=hinterland_t1``, and the banned-cell count stays its own ch
 Low-power derivative
 ====================
 
-Release 1.2 is a low-power derivative of release 1.1.1 with the same function. It adds
-two levels, ``t1_engine_lp``, which is placed four times as ``u_engine0`` to
+Release 1.2 is a low-power derivative of release 1.1.1 with the same function, and
+release 1.3 mends three of its faults (section "Release 1.3"). The derivative adds two
+levels, ``t1_engine_lp``, which is placed four times as ``u_engine0`` to
 ``u_engine3``, and ``hinterland_t1_lp``. The power changes are a patch,
 ``lp/lp.patch``, which ``make lp-src`` applies to a copy of release 1.1.1's sources (the
 frozen RTL with ``eco/eco2.patch``) in ``build/lp/src``. The design descriptions
@@ -1344,6 +1345,46 @@ estimates the workload power of a trial from its clock-tree database
 (``POWER_LEVEL=t1_engine_lp`` reads ``build/lp/flow/t1_engine/7_cts.odb``) in about three
 minutes.
 
+Release 1.3
+-----------
+
+Release 1.3 changes the derivative's patch in three places. The released levels keep
+release 1.1.1's design.
+
+The drain starts with six output credits, and each of the merge's beat buffers holds six
+beats. A beat that the drain selects at edge c is in the drain's column register after
+c, in its output register after c+1, in the merge's repeater after c+2, at the buffer's
+head after c+3 and in the ``cf_`` pin registers after c+4. Its credit leaves the merge's
+``credit_return`` register after c+4 and is counted at c+5, so it serves a select at c+6,
+and six credits keep a beat in every cycle. The drain also hands a received group to its
+emission (``handoff``), and loads the next stripe of a block without passes
+(``zero_load``), in the cycle that selects the last column of the group before, not only
+once the emission is empty. The register ``emit_one``, which follows ``emit_left``, marks
+that column, so the decision adds no compare of the count. The engine reads a group's
+words into one receive buffer after the group before it has been handed on. A group of c
+columns with P decoded planes takes ceil(c/4) + P + 4 cycles (its flag words, a word for
+each plane, three cycles of read latency and one to mark the buffer full), so groups of 16
+columns with nine or more planes, and narrower groups, take longer to read than to send,
+and their beats leave with gaps.
+
+The bank store's checks that look back over cycles (``$past``) count the ``core_clk``
+edges since the last reset in a register that only simulation reads, cleared at once by
+the reset, and judge only once they have seen as many edges as they look back. A reset in
+test mode can start and end between two edges, and ``disable iff`` then sees no reset
+while ``$past`` still holds a grant from before it.
+
+A core reset clears SKIPPED and BLOCKS at a ``core_clk`` edge. ``u_count_clear_sync``, a
+two-flop synchronizer of the counters' reset, clears them at the third edge after the
+reset asserts, and ``status_hold``, which the core reset does not clear, masks the counts
+with the same signal. The snapshot takes ``config_valid``, which the core reset clears at
+once, through a second synchronizer, ``u_config_valid_sync``, without a reset, so that it
+keeps the core's state across an AHB reset. A snapshot therefore never samples a register
+that the core reset clears at once, and shows a count that the core held or 0.
+``hresetn`` clears the counters at once together with ``status_hold``, and in test mode
+either reset pin clears them at once, as every reset pin acts at once there.
+``record_sent`` and ``skipped_sent`` have no reset, so that the counters' inputs change
+only at clock edges. ``cf_valid`` is 0 from a reset on, so they are 0 one edge later.
+
 Verification of the derivative
 ------------------------------
 
@@ -1368,15 +1409,52 @@ and a change of that timing needs them found again.
 The locked bench keeps ``cf_ready`` high in its streaming test, so the credit stall
 bench (``make -C tests/credit_stall all``) holds it low at the top's port. With only
 engine 0 enabled it streams the ``basic`` and ``corners`` cases and drops ``cf_ready``
-five beats before a block's last beat, when the drain's last beat leaves with every
-credit out, for 2,000 cycles. It does so once with each next record held back until the
-block has left and once with the stream queued, and then with ``cf_ready`` low in random
-runs of 150 to 450 cycles around each block's end. Every beat is checked against the
-case, the drain must hold its four credits again at the end of each phase, and no beat
-for 150,000 cycles is a hang. The bench passes on release 1.1.1 and on the derivative. It
-fails, with a hang, on a copy of the derivative whose drain credit count stands behind a
-branch gate that closes one or eight cycles after the block's last beat. It reads the
-drain's credit count by name, so it runs on the RTL alone.
+one beat more before a block's last beat than the drain has credits, when the drain's
+last beat leaves with every credit out, for 2,000 cycles. It does so once with each next
+record held back until the block has left and once with the stream queued, and then with
+``cf_ready`` low in random runs of 150 to 450 cycles around each block's end. Every beat
+is checked against the case, the drain must hold its six credits (four on release 1.1.1)
+again at the end of each phase, and no beat for 150,000 cycles is a hang. The bench passes
+on release 1.1.1 and on the derivative. It fails, with a hang, on a copy of the derivative
+whose drain credit count stands behind a branch gate that closes one or eight cycles
+after the block's last beat. It reads the drain's credit count by name, so it runs on the
+RTL alone.
+
+Three benches cover the changes of release 1.3. Each runs on the derivative's copy, where
+it must pass, and on release 1.1.1's sources, where it must fail for the fault that the
+change removes. Each is run by ``make -C tests/NAME all``.
+``tests/cases/gen_drain_reset_cases.py`` writes their cases, and its ``--check``
+regenerates and compares them.
+
+=================== ==================================================== ============================
+bench               what it checks                                       release 1.1.1
+=================== ==================================================== ============================
+``drain_rate``      a one-word 64x64 and a 64x16 record without passes,  1,024 beats in 1,533 cycles
+                    and a 64x64 record of 8 planes held behind
+                    ``cf_ready`` low until decoded, leave within 1,030
+                    and 262 cycles from their first beats; every beat is
+                    checked, and two records of 12 planes are measured,
+                    not judged
+``short_reset``     a 5 ns core reset while a lane of ``u_engine0`` has  four read checks fire
+                    a bank read in flight, and in test mode a pulse
+                    within a cycle and resets of one and two cycles
+                    while the engines decode, fire no assertion, and
+                    every beat after them is right
+``counter_clear``   no bit of SKIPPED or BLOCKS changes off a rising     bits change 7.2 ns after an
+                    ``core_clk`` edge when ``core_rst_n`` falls 0.2 to   edge, and the planted skew
+                    0.45 ns before one while records leave, and every    tears BLOCKS
+                    read shows the count before the reset or 0; with the
+                    snapshot's low bytes planted 0.5 ns late, no read is
+                    torn on the derivative
+=================== ==================================================== ============================
+
+A zero-delay simulation cannot show a torn snapshot of the counters, because it samples
+every bit at one instant. ``counter_clear`` therefore checks the cause, a counter that
+changes between edges, and its planted skew of the snapshot's low bytes shows the torn
+read on release 1.1.1. ``make -C tests/counter_clear testmode`` runs the bench in test
+mode, with a pulse on each reset pin right after a record's last beat is taken and a
+power-up pulse that no ``core_clk`` edge sees. Release 1.3 fails it (*Design review*,
+"Release 1.3 review", R3 and R6), so it stays out of ``all`` and of CI as a listed miss.
 
 ``make lp-lane-rate`` runs the raw lane rate test on the patched copy. The branch gates
 cost the lanes no column.
@@ -1386,8 +1464,10 @@ to release 1.1.1's by the miter method of ``make prove-survivors``: both copies 
 their inputs, start in reset, and a k-induction proof (SymbiYosys) shows their outputs
 equal. The units are the bank store with its SRAM wrappers, the segment store with its
 readers, the writer, the sequencer, the MQ lane with its decoder, raw lane 0 (SP passes)
-and raw lane 1 (MR passes) with their branch gates, and the drain, which is unchanged but
-now receives read data that equals release 1.1.1's only while ``bk_rvalid`` is high. The
+and raw lane 1 (MR passes) with their branch gates, and the drain, which receives read
+data that equals release 1.1.1's only while ``bk_rvalid`` is high. Release 1.3 changes the
+drain's function, so its proof compares it with its own copy and shows only that it
+ignores the read data outside ``bk_rvalid``. The
 engine itself changes only in wiring (``scan_en`` to both raw lanes). An output that has
 a valid signal is compared only while it is valid (``bk_rdata`` with ``bk_rvalid``,
 ``bk_word`` with ``bk_req``, ``sig_set_idx`` with ``sig_set``, ``wr_addr`` and
@@ -1402,11 +1482,11 @@ gate is modelled as an ideal gate, so a flop behind it loads exactly when ``busy
 planted wrong enables, each of which must give a counterexample.
 
 All 8 proofs closed by 4-induction and all 13 planted faults gave counterexamples, in
-798 s with six runs at a time on a loaded machine. The MQ lane's proof takes most of that
-time (553 s), and the SP lane's fault that closes its branch gate in ``STRIPE_END``
-needs 9 steps and about 13 minutes. The bank and segment store proofs also passed
-without the read-data assumption, because every compared datum is captured in the cycle
-after its access. Two faults are caught at a register, not at an output: the MQ lane's
+2,333 s with four runs at a time on a loaded machine (release 1.3's sources). The MQ
+lane's proof took 1,174 s, and the SP lane's fault that closes its branch gate in
+``STRIPE_END`` needs 9 steps and took 2,331 s of its 2,700 s limit. The bank and
+segment store proofs also passed without the read-data assumption, because every compared
+datum is captured in the cycle after its access. Two faults are caught at a register, not at an output: the MQ lane's
 plan fault at ``plan_c`` right after reset, and the segment store's window fault at
 ``win_bytes`` in a cycle where ``win_valid`` is low. A bounded check of the MQ lane's
 outputs alone did not get past 9 steps in 15 to 30 minutes, so its output-level
@@ -1425,16 +1505,19 @@ Sign-off draws the mutants of both new levels from the patched copy in ``build/l
 ``build/signoff/t1_engine_lp`` and ``build/signoff/hinterland_t1_lp``, 4 of 30 and 5 of 20
 survived at the engine and 3 of 30 and 1 of 20 at the top. None of them can be seen as a
 beat, so no case was added for them. Most are released survivors under another number,
-with the same change on a line that the power patch left as it was, so their reasons carry
+with the same change on a line that the patch left as it was, so their reasons carry
 over. Engine mutants 12, 20 and 95 act on registers that the patch added or gave an
-enable.
+enable, and top mutant 23 on the counters' reset, which release 1.3 takes through a
+synchronizer of its own. Release 1.2's draw held a mutant of engine 3's reset
+synchronizer there instead (top mutant 21), which release 1.3's draw leaves out.
 
 The reasons of engine mutant 97 and top mutant 27 are proved on the derivative's copy.
-``python3 tests/proofs/prove.py --rtl build/lp/src/rtl --out DIR drain_group_waiting
-mq_crossing_skip`` runs the two proofs of ``make prove-survivors`` without change, because
-the mutated lines stand at the same line numbers. The drain was proved by 1-induction in
-10 s and the MQ lane, with the derivative's enables, by 2-induction in 75 s, and each fault
-gave its counterexample.
+``python3 tests/proofs/prove.py --rtl build/lp/src/rtl --lines tests/proofs/lines_lp.toml
+--out DIR drain_group_waiting mq_crossing_skip`` runs the two proofs of ``make
+prove-survivors`` with the same changes, which stand two lines lower in release 1.3's
+drain. On release 1.3's copy the drain was proved by 1-induction in 16 s and the MQ lane,
+with the derivative's enables, by 2-induction in 144 s, and each fault gave its
+counterexample.
 
 The raw lane mutants were applied by hand to copies of the patched sources, which are not
 kept, and run in the raw lane's unit bench with a trace of every lane output in the cycles
@@ -1502,12 +1585,16 @@ engine 109    MQ lane's ``load_single`` leaves out ``run_kind``,  cannot be seen
                                                                   both valid flags, so the window and the plan, which
                                                                   the derivative forms again on the load, are loaded
                                                                   again before that step
-top    9      engine 3's segment store arbiter: ``last_lane[1]``  cannot be seen as a beat: as released top mutant 9
+top    10     engine 3's segment store arbiter: ``last_lane[1]``  cannot be seen as a beat: as released top mutant 9
               stuck at 1 keeps a fixed order instead of round
               robin (released top 9)
-top    21     engine 3's reset synchronizer output loses its      cannot be seen: as released top mutant 21; the
-              reset (released top 21)                             branch gates' ``busy`` clears at the same edge as
-                                                                  the rest of the engine
+top    23     ``u_count_reset_sync`` stuck in its test-mode       cannot be seen: in functional use that signal feeds
+              bypass, so ``count_reset_n`` follows the raw        only ``u_count_clear_sync``, which then lets the
+              resets                                              counters run two edges earlier after a core reset,
+                                                                  and no record leaves within four edges of its
+                                                                  release (``cs_ready`` rises 12 cycles later at the
+                                                                  earliest); an AHB reset clears them through
+                                                                  ``host_reset_n``, which the mutant leaves alone
 top    27     engine 3's MQ lane takes group 0 as open when it    cannot be seen, proved: as released top mutant 28
               decides a jump (released top 28)
 top    108    engine 1's raw lane 0 takes ``new_groups`` as       cannot be seen: as released top mutant 107, whose
@@ -1515,6 +1602,6 @@ top    108    engine 1's raw lane 0 takes ``new_groups`` as       cannot be seen
               stripe's end (released top 107)
 ====== ====== =================================================== ====================================================
 
-Release 1.2's figures come from ``make signoff`` run 41, in which both new levels passed
-sign-off with the release bars: 15.60 mW at ``t1_engine_lp`` and 69.60 mW for the whole
-block at ``hinterland_t1_lp`` (run record *make signoff, run 41*).
+Release 1.3's figures come from ``make signoff`` run 43, in which both new levels passed
+sign-off with the release bars: 16.18 mW at ``t1_engine_lp`` and 72.74 mW for the whole
+block at ``hinterland_t1_lp`` (run record *make signoff, run 43*).

@@ -178,3 +178,26 @@ run  stage reached                           WNS         hold       changed cell
      bars, the top judged from the frozen
      top, all six levels PASS
 ==== ======================================= =========== ========== ======================= ==================
+
+Low-power levels
+----------------
+
+The low-power pair is laid out with ``make lp-engine`` and ``make lp-top`` on the derived
+kit (run records *Low-power derivative layouts* and *Run 42: release 1.3, the low-power
+pair laid out again*). Each row gives sign-off's setup slack at the slow corner and hold
+slack at the fast corner, unless it names the flow's routed timing. In run 42 the
+engine's global route ended 2,751 tracks over the adjusted capacity on 1,164 edges, 43 of
+them short of tracks (the frozen engine of the same build: 2,281 on 1,043, 116 short),
+and the top's 635 over on 544 edges, none short. Detailed routing left no violation at
+either level.
+
+==== ==================================== ================= ================= ==================
+run  stage reached                        engine            top               record
+==== ==================================== ================= ================= ==================
+41   make signoff on a fresh clone,       +0.134 ns,        +0.357 ns,        make_signoff_41
+     release 1.2, all eight levels PASS   +0.060 ns         +0.087 ns
+42   release 1.3, the flow's routed       +0.347 ns,        +0.042 ns,        release_1_3
+     timing                               +0.014 ns         +0.047 ns
+42   release 1.3, recording sign-offs     +0.380 ns,        +0.102 ns,        release_1_3
+                                          +0.079 ns         +0.054 ns
+==== ==================================== ================= ================= ==================
