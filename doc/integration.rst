@@ -123,27 +123,29 @@ leakage, included above      0.014 mW           0.004 mW           0.060 mW
 
 The clock network takes about half of the engine's power, and the SRAMs about a tenth.
 
-The low-power pair of release 1.2 has the same function, pins and outline at about half
-the power (run 41, the same check on ``t1_engine_lp`` and ``hinterland_t1_lp``):
+The low-power pair of release 1.3 has the same function, pins and outline at about half
+the power (run 43, the same check on ``t1_engine_lp`` and ``hinterland_t1_lp``):
 
 ============================ ================== ================== ==================
 group                        engine             top's own logic    whole block
 ============================ ================== ================== ==================
-clock network                5.20 mW            3.95 mW            24.73 mW
-registers                    5.73 mW            2.87 mW            25.78 mW
-SRAMs                        3.07 mW                               12.27 mW
-other logic                  1.61 mW            0.38 mW            6.82 mW
-total                        15.60 mW           7.20 mW            69.60 mW
-leakage, included above      0.013 mW           0.004 mW           0.056 mW
+clock network                5.69 mW            4.59 mW            27.33 mW
+registers                    5.74 mW            2.98 mW            25.95 mW
+SRAMs                        3.09 mW                               12.36 mW
+other logic                  1.67 mW            0.44 mW            7.10 mW
+total                        16.18 mW           8.01 mW            72.74 mW
+leakage, included above      0.013 mW           0.005 mW           0.057 mW
 ============================ ================== ================== ==================
 
-The engine saves 10.27 mW in its clock network and 5.35 mW in its registers. Synthesis
+The engine saves 9.78 mW in its clock network and 5.34 mW in its registers. Synthesis
 gives each enable group one clock gate, the clock tree's leaves are smaller, and the RTL
 clocks the SRAM read-data registers, the registers that load on events and the raw
 lanes only when they load (*Specification*, "Low-power derivative"). The top's own
-logic keeps release 1.1.1's RTL and clock tree leaves and saves 0.61 mW, most of it in
-its clock network. The run record *Low-power derivative layouts* splits both levels by
-clock group.
+logic keeps release 1.1.1's clock tree leaves, and its beat buffers of six places
+(*Specification*, "Release 1.3") add 656 flops and eight clock gates, so it draws 0.20 mW
+more than release 1.1.1's. The run record *Low-power derivative layouts* splits release
+1.2's levels by clock group, and *Run 42: release 1.3, the low-power pair laid out again*
+gives release 1.3's changes.
 
 Clocks
 ======
@@ -215,7 +217,16 @@ test controls   ``scan_en``, ``test_mode``                 both      25% of the
 =============== ========================================== ========= ============ ============
 
 The scan outputs are read only while shifting at 25 MHz, so in the functional mode they
-are timed over the 40 ns shift period. ``core_rst_n`` is asynchronous. Its arrival counts
+are timed over the 40 ns shift period. ``scan_en`` changes only between shift and capture,
+at the shift rate, and ``test_mode`` holds for a whole test. The engine's sign-off times
+the change of ``scan_en`` in the shift mode, over the 40 ns period with 10 ns outside, at
+every scan enable and clock gate. The top's sign-off holds ``scan_en`` at 1 in the shift
+mode, because it bounds every path between the two clocks to 7.4 ns at most, and
+``scan_en`` arrives on both 10 ns late. At the top the change is timed by flat timing
+instead, in its enable mode: the shift mode with ``scan_en`` free, each path from it
+bounded to the shift period. In run 43 the low-power block's worst ``scan_en`` paths had
++9.637 ns of setup slack at the slow corner and +0.228 ns of hold slack, and the engine's
+sign-off timed them inside each engine. ``core_rst_n`` is asynchronous. Its arrival counts
 from the ``core_clk`` edge at the pin, and the block holds its wire to the reset
 synchronizers within 7.4 ns. Inside the block, each engine keeps 0.8 ns of that bound
 for its input buffer, wire and recovery time, and the top reaches the engines' pins
@@ -361,8 +372,8 @@ of floorplan or routing. In each engine the 46 new registers join one chain, beh
 register of the decoder, so that chain of the top grows by 184 flops over the four
 engines and the tester's lengths change (*Scan and test mode*).
 
-Views of release 1.2
---------------------
+Views of releases 1.2 and 1.3
+-----------------------------
 
 ``make handoff`` writes the views of the low-power pair in ``build/handoff/t1_engine_lp``
 and ``build/handoff/hinterland_t1_lp``, in the same files, from the layouts in
@@ -381,8 +392,9 @@ netlists          new netlists from synthesis with a weight on power; the engine
 GDS, SPEF         new layouts of both levels
 ================= ============================================================================
 
-A chip that uses release 1.1.1 takes release 1.2 by the top's new views and GDS, without
-a change of floorplan, pins or supply. The scan chain lengths of the top change with the
+A chip that uses release 1.1.1 takes release 1.2 or 1.3 by the top's new views and GDS,
+without a change of floorplan, pins or supply. Release 1.3 writes the same files from its
+new layouts, and its top's own chain grows with the beat buffers' new flops. The scan chain lengths of the top change with the
 engines' chains, so the tester takes them from the new netlists.
 
 Building and checking the views
@@ -471,6 +483,9 @@ release  levels                                run      commit  result
                                                                 51 passed, 0 failed
 1.2      adds ``t1_engine_lp`` and             run 41   c9ee302 eight levels ``SIGNOFF PASS``,
          ``hinterland_t1_lp``                                   66 passed, 0 failed
+1.3      the low-power pair laid out again     run 43   99dd68a eight levels ``SIGNOFF PASS``,
+                                                                69 passed, 0 failed
+         with three faults mended
 ======== ===================================== ======== ======= ======================================
 
 Release 1.0 hands over the frozen levels and the kit-update ECO levels ``t1_engine_eco``
@@ -516,6 +531,17 @@ released levels are built and signed off in the same run, unchanged. Run 40, on 
 75e3e60, signed off all eight levels (65 passed, 0 failed), but its low-power levels put
 their pins in another order than the released ones on each side. Commit c9ee302 keeps
 the released pins, checks them, and was signed off in run 41.
+
+Release 1.3 mends three faults of the low-power pair (*Specification*, "Release 1.3").
+With ``cf_ready`` high the beats of a decoded record leave in every cycle, where release
+1.2 sent at most four in six cycles. The bank store's checks no longer fire after a core
+reset shorter than a cycle, and a core reset clears SKIPPED and BLOCKS at a ``core_clk``
+edge, so that no snapshot shows a count that the core never held. Both low-power levels
+were laid out again from the new patch, without an ECO (run record *Run 42: release 1.3,
+the low-power pair laid out again*). Over the workload the engine draws 16.18 mW and the
+block 72.74 mW. The engine's shift mode now leaves ``scan_en`` free at every engine level,
+so its sign-off times the change of ``scan_en`` (*Port budgets*). Release 1.2 stands at
+commit c9ee302, and its layouts are no longer built.
 
 .. figure:: images/t1_engine_eco2.png
    :width: 420
@@ -596,10 +622,42 @@ Known limits
 * ``make power-estimate`` estimates wires from placement. On release 1.1.1's engine it
   read the clock nets about 19% high and the other nets about 20% low, which cancel in
   the total (within 0.5% of sign-off there, and 0.2% on the low-power engine).
-* The low-power top's own logic draws 7.20 mW against release 1.1.1's 7.81 mW, short of
-  the plan's 1 mW, since its gates were already one to an enable and its clock leaves
-  stay as released for the port skew bound. Its routed repair margin of 0.45 ns was set
-  from one path.
+* The low-power top's own logic draws 8.01 mW against release 1.1.1's 7.81 mW. Release
+  1.2's top saved 0.61 mW, short of the plan's 1 mW, since its gates were already one to
+  an enable and its clock leaves stay as released for the port skew bound, and the
+  six-place beat buffers of release 1.3 add 0.81 mW. Its routed repair margin of 0.45 ns
+  was set from one path.
+* Once decoded, records of 64 columns with nine or more decoded planes, and narrower
+  records, leave fewer beats than one a cycle, because the drain reads a group's words into
+  its one receive buffer only after the group before it has been handed on (*Interface*,
+  "Coefficient port"). After a stall a 64x64 block of 12 planes sends its 1,024 beats in
+  1,271 cycles from the first (``make -C tests/drain_rate``, reported and not judged), one
+  of 9 planes in 1,085, and a one-column block of 2 planes one beat in 7 cycles (from a
+  bench of the release 1.3 review, not kept). A second receive buffer would take about 960
+  flops an engine and was not made. With ``cf_ready`` high during decoding the MQ lane sets
+  the pace, so the workload figure is not changed.
+* In test mode either reset pin clears SKIPPED and BLOCKS at once, as every reset does
+  there, so a snapshot taken as a core reset asserts can still show a count with some bits
+  cleared. A record whose last beat is taken at the edge before such a reset still counts
+  at the edge after it, since ``record_sent`` and ``skipped_sent`` have no reset, so the
+  counters can read 1 after a reset that falls between two edges (*Design review*,
+  "Release 1.3 review", R3). At power-up in test mode, a reset pulse with no ``core_clk``
+  edge in it leaves ``u_config_valid_sync`` unknown, and the first snapshots' CORE_DOWN
+  with it (R6). ``make -C tests/counter_clear testmode`` shows both and fails on release
+  1.3, a listed miss that CI does not run.
+* ``u_host_reset_sync`` and ``u_count_reset_sync`` synchronize the same copy of
+  ``hresetn``. If they resolve its release one edge apart, the counters' clear can come
+  back for a cycle after they have started, and a record that leaves in those edges is
+  not counted (found by reading, not shown).
+* At the top, sign-off does not time the change of ``scan_en`` between shift and capture:
+  it bounds every path between the clocks to 7.4 ns at most, which the 10 ns tester budget
+  on each clock exceeds, and it takes no false path there. With ``scan_en`` free and a
+  false path between the clocks through it, sign-off found 2,937 ends with no bound, and
+  with a 40 ns bound its limit on ``set_max_delay`` failed (slack, crossings and exceptions
+  passed). Flat timing's enable mode times the change at every flop of the block instead,
+  and the engine's sign-off times it inside the engine.
+* The drain's proof in ``make prove-lp`` compares release 1.3's drain with its own copy, so
+  its six credits and earlier hand-off rest on the benches, not on a proof.
 * The functional ECO's new registers take clock leaves up to 300 um from their buffers,
   since the leaves near the MQ decoder were full. One leaf buffer was sized up for the
   clock slew limit. The tree was not rebalanced, and the engine's change budget has 9

@@ -200,4 +200,6 @@ run  stage reached                        engine            top               re
      timing                               +0.014 ns         +0.047 ns
 42   release 1.3, recording sign-offs     +0.380 ns,        +0.102 ns,        release_1_3
                                           +0.079 ns         +0.054 ns
+43   make signoff on a fresh clone,       +0.380 ns,        +0.102 ns,        make_signoff_43
+     release 1.3, all eight levels PASS   +0.079 ns         +0.054 ns
 ==== ==================================== ================= ================= ==================
