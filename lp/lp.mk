@@ -4,25 +4,40 @@
 
 # Patched sources
 # Release 1.1.1's sources are the frozen RTL with the functional ECO's patch.
-# The low-power release's changes are a second patch on a copy of those, so the released
-# levels keep building from rtl/ and build/eco2/src.
+# The low-power release's changes are patches on a copy of those, so the released
+# levels keep building from rtl/ and build/eco2/src: lp/lp.patch gives release 1.3,
+# and lp/lp_mend.patch, applied after it, gives release 1.4, which the two
+# low-power levels build. Release 1.3's copy stands beside it for the benches
+# that must fail on it.
 LP_SRC := build/lp/src
+LP13_SRC := build/lp13/src
 LP_PATCH := lp/lp.patch
+LP_MEND_PATCH := lp/lp_mend.patch
 
-build/lp/src.inputs: $(ECO2_PATCH) $(LP_PATCH) $(ECO2_SOURCES) $(wildcard tools/*) design.json FORCE
+# Copy and patch: folder, patches
+define lp_copy
+	@rm -rf $(1) && mkdir -p $(1)
+	@cp -r rtl tb tests model tools design.json $(1)/
+	@patch -d $(1) -p1 --no-backup-if-mismatch --quiet < $(ECO2_PATCH) \
+	  || { echo "lp: $(ECO2_PATCH) does not apply"; exit 1; }
+	@for p in $(2); do \
+	  patch -d $(1) -p1 --no-backup-if-mismatch --quiet < $$p \
+	    || { echo "lp: $$p does not apply"; exit 1; }; \
+	  echo "lp: patched copy in $(1): $$(grep -c '^+++ ' $$p) files changed by $$p"; done
+	@touch $(1)/patched
+endef
+
+build/lp/src.inputs: $(ECO2_PATCH) $(LP_PATCH) $(LP_MEND_PATCH) $(ECO2_SOURCES) $(wildcard tools/*) design.json FORCE
 	$(call stamp,patch)
 $(LP_SRC)/patched: build/lp/src.inputs
-	@rm -rf $(LP_SRC) && mkdir -p $(LP_SRC)
-	@cp -r rtl tb tests model tools design.json $(LP_SRC)/
-	@patch -d $(LP_SRC) -p1 --no-backup-if-mismatch --quiet < $(ECO2_PATCH) \
-	  || { echo "lp: $(ECO2_PATCH) does not apply"; exit 1; }
-	@if [ -s $(LP_PATCH) ]; then \
-	  patch -d $(LP_SRC) -p1 --no-backup-if-mismatch --quiet < $(LP_PATCH) \
-	    || { echo "lp: $(LP_PATCH) does not apply"; exit 1; }; fi
-	@echo "lp: patched copy in $(LP_SRC): $$(grep -c '^+++ ' $(LP_PATCH)) files changed by the release patch"
-	@touch $@
+	$(call lp_copy,$(LP_SRC),$(LP_PATCH) $(LP_MEND_PATCH))
 
-lp-src: $(LP_SRC)/patched
+build/lp13/src.inputs: $(ECO2_PATCH) $(LP_PATCH) $(ECO2_SOURCES) $(wildcard tools/*) design.json FORCE
+	$(call stamp,patch)
+$(LP13_SRC)/patched: build/lp13/src.inputs
+	$(call lp_copy,$(LP13_SRC),$(LP_PATCH))
+
+lp-src: $(LP_SRC)/patched $(LP13_SRC)/patched
 
 # Raw lane rate on the patched copy
 # The copy holds the make includes and the top's design description, so the

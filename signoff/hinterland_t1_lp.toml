@@ -133,7 +133,7 @@ reason = "toggle and level handshakes between hclk and core_clk, each through a 
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_cfg_cdc.control_hold", "u_cfg_cdc.status_hold"]
+from = ["u_cfg_cdc.control_hold", "u_cfg_cdc.status_hold", "u_cfg_cdc.status_shown"]
 reason = "CONTROL and the status snapshot are held while their toggle crosses, and are taken only behind the synchronized toggle"
 
 # The AHB slave never waits and never answers with an error, so both of

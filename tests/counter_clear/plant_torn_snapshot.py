@@ -21,8 +21,9 @@ LATE = """
 UNITS = "\n  timeunit 1ns;\n  timeprecision 1ps;\n"
 PORTS_END = re.compile(r"^\);\n", re.M)
 DECLARATION = re.compile(r"^  logic \[31:0\] core_records;\n", re.M)
-# The snapshot load, with or without a mask on the counts
-SNAPSHOT = re.compile(r"status_hold <= \{(\w+), core_skipped( & \{32\{\w+\}\})?, core_records( & \{32\{\w+\}\})?\};")
+# The snapshot load, with or without a mask on the counts, and with or without the
+# core's state in front of them
+SNAPSHOT = re.compile(r"status_hold <= \{(\w+, )?core_skipped( & \{32\{\w+\}\})?, core_records( & \{32\{\w+\}\})?\};")
 
 
 def main():
@@ -48,8 +49,8 @@ def main():
         return 1
     text = PORTS_END.sub(lambda m: m.group(0) + UNITS, text, count=1)
     text = DECLARATION.sub(lambda m: m.group(0) + LATE.format(lag=args.lag), text)
-    text = SNAPSHOT.sub(lambda m: "status_hold <= {%s, {core_skipped[31:8], skipped_late}%s, "
-                        "{core_records[31:8], records_late}%s};" % (m.group(1), m.group(2) or "", m.group(3) or ""),
+    text = SNAPSHOT.sub(lambda m: "status_hold <= {%s{core_skipped[31:8], skipped_late}%s, "
+                        "{core_records[31:8], records_late}%s};" % (m.group(1) or "", m.group(2) or "", m.group(3) or ""),
                         text)
     os.makedirs(args.out, exist_ok=True)
     planted = os.path.join(args.out, "t1_cfg_cdc.sv")
