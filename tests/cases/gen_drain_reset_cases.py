@@ -28,18 +28,31 @@ def sized(rng, tag, width, height, orient, planes, passes=None, bits_per_sample=
     return good(tag, coeffs, orient, planes, passes)
 
 
-# Drain rate: two records without passes, a decoded one for the stall, then two of 12 planes
+# Drain rate: two records without passes, a decoded one for the stall, two of 12 planes, then
+# the records whose groups need as many words as beats or more
 # The records of 12 planes keep every pass, so that the drain reads all 12 plane words. One
 # sample in 20 is nonzero, to fit the 64x64 one in the segment store.
 # New records go at the end, so that the earlier ones keep their random draws.
 def drain_rate_records():
     rng = random.Random(4101)
+
+    # Build a block of one nonzero sample, with every pass
+    def single(tag, width, height, orient, planes, row, column):
+        coeffs = [[0] * width for _ in range(height)]
+        coeffs[row][column] = (1 << planes) - 1
+        return good(tag, coeffs, orient, planes, max_passes(planes))
+
     return [
         empty(0x0001, 64, 64, LL, 5),
         empty(0x0002, 64, 16, LL, 5),
         sized(rng, 0x0003, 64, 64, HL, 8, bits_per_sample=3.0),
         sized(rng, 0x0004, 64, 64, LH, 12, density=0.05),
         sized(rng, 0x0005, 32, 32, HH, 12, density=0.05),
+        single(0x0006, 64, 64, HL, 12, 37, 21),
+        single(0x0007, 64, 64, LH, 9, 10, 50),
+        sized(rng, 0x0008, 4, 64, HH, 2, passes=max_passes(2)),
+        sized(rng, 0x0009, 1, 64, LL, 6, passes=max_passes(6)),
+        sized(rng, 0x000A, 24, 64, HL, 10, passes=max_passes(10), density=0.2),
     ]
 
 
@@ -54,7 +67,8 @@ def short_reset_records():
     return records
 
 
-# Counter clear: one-word records of one beat, every eighth with a bad style byte
+# Counter clear: one-word records of one beat, every eighth with a bad style byte, then a
+# decoded 4x4 record for the test-mode runs
 def counter_clear_records():
     records = []
     for k in range(320):
@@ -64,6 +78,8 @@ def counter_clear_records():
                                   "1x1 bad style"))
         else:
             records.append(empty(tag, 1, 1, LL, 0))
+    rng = random.Random(4303)
+    records.append(sized(rng, 0x3140, 4, 4, HL, 5))
     return records
 
 

@@ -17,9 +17,11 @@ MODELS := $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_VERILOG)/sg13
   $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v
 
-# Mended sources, and release 1.1.1's, whose counters clear at the reset's own time
+# Mended sources, release 1.1.1's, whose counters clear at the reset's own time, and
+# release 1.3's, whose counters miss a record that leaves just before a test-mode reset
 LP_SOURCE ?= $(ROOT)/build/lp/src
 BEFORE_SOURCE ?= $(ROOT)/build/eco2/src
+LP13_SOURCE ?= $(ROOT)/build/lp13/src
 
 # Files of the low-power top, with their source root swapped for the one given
 design_files = $(shell cd $(ROOT) && $(PYTHON) -c 'import json; print(" ".join(f.replace("build/lp/src", "$(1)", 1) for f in json.load(open("designs/hinterland_t1_lp.json"))["files"]))')
@@ -34,9 +36,16 @@ LAG ?= 0.5
 # A read that shows a torn snapshot fails the bench with this line
 TORN_FAILURE := ^ERROR: .*counter clear: BLOCKS reads [0-9a-f]+ .* after core_rst_n fell, count before the reset
 
-.PHONY: all lp before torn torn-lp torn-before testmode clean
+# In test mode release 1.3 shows X in STATUS after power-up, and counts a record whose
+# last beat is taken just before a reset pulse. Its run must fail on both.
+POWER_UP_FAILURE := test mode power-up: STATUS reads [0-9a-fA-FzZ]*[xX]
+PULSE_FAILURE := test mode, [^:]*: BLOCKS [0-9a-f]+ and SKIPPED [0-9a-f]+ .*expected 0 and 0
+TESTMODE_FAILURE := ^counter_clear: FAIL: ($(POWER_UP_FAILURE)|$(PULSE_FAILURE))
 
-all: lp before torn
+.PHONY: all lp before torn torn-lp torn-before testmode testmode-before torn-testmode torn-testmode-lp \
+  torn-testmode-before clean
+
+all: lp before torn testmode testmode-before torn-testmode
 
 # Fail at once on a missing input, since a run without it proves nothing
 define need
@@ -72,12 +81,12 @@ define expect_pass
 	else echo "FAIL: $(NAME) $(1) on $(2), see $(BUILD)/$(1)/sim.log"; exit 1; fi
 endef
 
-# Run the bench with the snapshot's low bytes taken late: run name, source root
+# Run the bench with the snapshot's low bytes taken late: run name, source root, extra options
 define simulate_torn
 	@rm -rf $(BUILD)/$(1) && mkdir -p $(BUILD)/$(1)
 	@cd $(ROOT) && $(PYTHON) $(HERE)/plant_torn_snapshot.py designs/hinterland_t1_lp.json $(2) $(BUILD)/$(1)/rtl \
 	  --lag $(LAG) --list $(BUILD)/$(1)/files.f
-	$(call run,$(1),$(2) with the snapshot's low bytes $(LAG) ns late,$(BUILD)/$(1)/files.f)
+	$(call run,$(1),$(2) with the snapshot's low bytes $(LAG) ns late,$(BUILD)/$(1)/files.f,$(3))
 endef
 
 lp:
@@ -85,12 +94,23 @@ lp:
 	$(call expect_pass,lp,$(LP_SOURCE))
 	@echo "$(NAME): PASS"
 
-# Test mode: a pulse on either reset pin right after a record's last beat is taken, and
-# power-up with a pulse that no core_clk edge sees, must leave the counters at 0 and
-# STATUS known. Release 1.3 fails it, so it stays out of all and of CI as a listed miss.
+# Test mode: after a power-up that no core_clk edge sees, STATUS must be known and show
+# CORE_DOWN until cs_ready rises, and a pulse on either reset pin between the edge that
+# takes a record's last beat and the next edge must leave both counters at 0
 testmode:
 	$(call simulate,lp_test_mode,$(LP_SOURCE),+test_mode)
 	$(call expect_pass,lp_test_mode,$(LP_SOURCE))
+
+# Release 1.3 must fail the test-mode run
+testmode-before:
+	$(call simulate,test_mode_before,$(LP13_SOURCE),+test_mode)
+	@log=$(BUILD)/test_mode_before/sim.log; \
+	pulses=$$(grep -cE "^ERROR: .*counter clear: $(PULSE_FAILURE)" $$log); \
+	if [ "$$(cat $(BUILD)/test_mode_before/status)" != 0 ] && grep -qE "$(TESTMODE_FAILURE)" $$log \
+	    && grep -qE "^ERROR: .*counter clear: $(POWER_UP_FAILURE)" $$log && [ "$$pulses" -gt 0 ]; then \
+	  echo "$(NAME): testmode-before PASS, the bench failed as expected: $$(grep -m1 -E "$(TESTMODE_FAILURE)" $$log)"; \
+	  echo "$(NAME): testmode-before: $$pulses pulses between two core_clk edges left a count"; \
+	else echo "FAIL: $(NAME) testmode-before on $(LP13_SOURCE) did not fail with unknown STATUS and a count after a pulse, see $$log"; exit 1; fi
 
 # The release before the mend must fail, and for a counter that changes off a clock edge
 before:
@@ -115,6 +135,23 @@ torn-before:
 	@if [ "$$(cat $(BUILD)/torn_before/status)" != 0 ] && grep -qE "$(TORN_FAILURE)" $(BUILD)/torn_before/sim.log; then \
 	  echo "$(NAME): torn-before PASS, the torn read was caught: $$(grep -m1 -E "$(TORN_FAILURE)" $(BUILD)/torn_before/sim.log)"; \
 	else echo "FAIL: $(NAME) torn-before on $(BEFORE_SOURCE) showed no torn read, see $(BUILD)/torn_before/sim.log"; exit 1; fi
+
+# The same in test mode, where core_rst_n clears the counters at once: release 1.3
+# keeps the snapshot's counts through that reset and shows a torn BLOCKS
+torn-testmode: torn-testmode-before torn-testmode-lp
+
+torn-testmode-lp:
+	$(call simulate_torn,torn_test_mode_lp,$(LP_SOURCE),+test_mode +reset_while_counting)
+	@if [ "$$(cat $(BUILD)/torn_test_mode_lp/status)" = 0 ] && grep -q "^$(NAME): PASS" $(BUILD)/torn_test_mode_lp/sim.log \
+	    && ! grep -q "^ERROR" $(BUILD)/torn_test_mode_lp/sim.log; then \
+	  echo "$(NAME): torn-testmode-lp PASS, no torn read"; \
+	else echo "FAIL: $(NAME) torn-testmode-lp on $(LP_SOURCE), see $(BUILD)/torn_test_mode_lp/sim.log"; exit 1; fi
+
+torn-testmode-before:
+	$(call simulate_torn,torn_test_mode_before,$(LP13_SOURCE),+test_mode +reset_while_counting)
+	@if [ "$$(cat $(BUILD)/torn_test_mode_before/status)" != 0 ] && grep -qE "$(TORN_FAILURE)" $(BUILD)/torn_test_mode_before/sim.log; then \
+	  echo "$(NAME): torn-testmode-before PASS, the torn read was caught: $$(grep -m1 -E "$(TORN_FAILURE)" $(BUILD)/torn_test_mode_before/sim.log)"; \
+	else echo "FAIL: $(NAME) torn-testmode-before on $(LP13_SOURCE) showed no torn read, see $(BUILD)/torn_test_mode_before/sim.log"; exit 1; fi
 
 clean:
 	rm -rf $(BUILD)

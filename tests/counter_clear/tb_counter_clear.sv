@@ -10,9 +10,12 @@ module tb_counter_clear;
   localparam logic [4:0] AddressBlocks = 5'h10;
   localparam real CorePeriod = 7.407;
   localparam real HclkHalfPeriod = 10.0;
-  localparam int MaxErrors = 8;
+  localparam int ReadsAfterReady = 12;
   localparam real PulseDelay = 0.5;
   localparam real PulseWidth = 2.0;
+  localparam real CoreAfterHost = 0.3;
+  localparam real PowerUpHclkRise = 3.0;
+  localparam real HclkMargin = 0.8;
 
   // Ports
   logic        core_clk = 1'b0;
@@ -76,25 +79,40 @@ module tb_counter_clear;
   string case_folder = "tests/cases";
   int hang_cycles = 100_000;
 
+  // Runs in test mode start from a power-up, unless they count through resets
+  function automatic bit power_up_run();
+    return $test$plusargs("test_mode") && !$test$plusargs("reset_while_counting");
+  endfunction
+
   // Clocks, with hclk out of phase with core_clk
+  // At power-up in test mode the first hclk edge comes before the first core_clk edge.
   initial begin
     forever #(CorePeriod / 2.0) core_clk = ~core_clk;
   end
 
   initial begin
-    #3.3;
+    #(power_up_run() ? PowerUpHclkRise : 13.3);
+    hclk = 1'b1;
     forever #(HclkHalfPeriod) hclk = ~hclk;
   end
 
   // Assert both resets just after time 0, so that every asynchronous reset sees an edge
+  // The test-mode run powers up with both resets low from time 0, so it asserts them
+  // in the inactive region of time 0, after every process has reached its event control.
   initial begin
-    #0.001;
+    test_mode = $test$plusargs("test_mode");
+    if (power_up_run()) begin
+      #0;
+    end else begin
+      #0.001;
+    end
     core_rst_n = 1'b0;
     hresetn = 1'b0;
   end
 
   // Verdict
   int errors = 0;
+  int max_errors = 8;
   string first_failure = "";
 
   task automatic fail(input string message);
@@ -103,7 +121,7 @@ module tb_counter_clear;
       first_failure = message;
     end
     $error("counter clear: %s", message);
-    if (errors >= MaxErrors) begin
+    if (errors >= max_errors) begin
       finish_bench();
     end
   endtask
@@ -304,6 +322,15 @@ module tb_counter_clear;
 
   always @(posedge core_clk) begin
     last_rise = $realtime;
+  end
+
+  // Follow hclk, whose edges place the hresetn pulses in test mode
+  realtime last_hclk_rise = -1.0;
+  int hclk_rises = 0;
+
+  always @(posedge hclk) begin
+    last_hclk_rise = $realtime;
+    hclk_rises++;
   end
 
   always @(core_skipped or core_records) begin
@@ -550,21 +577,270 @@ module tb_counter_clear;
     end
   endtask
 
-  // Start in test mode from a pulse on both resets between two core_clk edges
-  // Flops without a reset hold X until loaded, so the first snapshot shows whether
-  // CORE_DOWN depends on one of them.
-  task automatic start_up_test_mode();
-    test_mode = 1'b1;
-    wait (core_rst_n === 1'b0 && hresetn === 1'b0);
-    #(PulseWidth);
-    core_rst_n = 1'b1;
-    hresetn = 1'b1;
-    if (last_rise >= 0.0) begin
-      fail($sformatf("test mode power-up: a rising core_clk edge at %.3f ns inside the reset pulse", last_rise));
+  // Note the first core_clk edge after a release at which cs_ready is high
+  realtime ready_after = 0.0;
+  realtime ready_time = -1.0;
+
+  always @(posedge core_clk) begin
+    if (ready_time < 0.0 && $realtime > ready_after && cs_ready === 1'b1) begin
+      ready_time = $realtime;
     end
-    $display("counter clear: test mode power-up: both resets low from 0.001 to %.3f ns, before the first core_clk edge",
-             $realtime);
-    expect_cleared("test mode power-up", 1'b0);
+  end
+
+  // Read STATUS in every hclk cycle from a release on, then BLOCKS, SKIPPED and STATUS
+  // once cs_ready has been high again for ReadsAfterReady hclk cycles, and expect 0 in each
+  // Once CORE_DOWN has read 1 it may read 0 only while cs_ready is high again. After a
+  // core reset the first reads can still show the snapshot from before it, so only
+  // power-up and hresetn, which start STATUS at 0x0000_0003, hold it to 1 from the first read.
+  task automatic read_after_release(input string what, input bit down_at_start, input bit down_expected);
+    logic [31:0] value;
+    logic [31:0] shown;
+    logic [31:0] blocks;
+    logic [31:0] skipped;
+    logic [31:0] status;
+    realtime release_time;
+    string history = "";
+    int step = 0;
+    int reads = 0;
+    int repeats = 0;
+    int cycles_ready = 0;
+    bit down_seen;
+    bit unknown_seen = 1'b0;
+    bit early_zero_seen = 1'b0;
+    release_time = $realtime;
+    ready_after = release_time;
+    ready_time = -1.0;
+    down_seen = down_at_start;
+
+    // Read back to back, each value at the falling edge of its data phase
+    @(negedge hclk);
+    hsel = 1'b1;
+    haddr = AddressStatus;
+    htrans = 2'b10;
+    hwrite = 1'b0;
+    hsize = 3'd2;
+    while (step < 4) begin
+      @(negedge hclk);
+      value = hrdata;
+      if (ready_time >= 0.0) begin
+        cycles_ready++;
+      end
+      case (step)
+        0: begin
+          reads++;
+          if ($isunknown(value) && !unknown_seen) begin
+            unknown_seen = 1'b1;
+            fail($sformatf("%s: STATUS reads %h in read %0d after the release, CORE_DOWN %b, CONFIG_BUSY %b, cs_ready %s",
+                           what, value, reads, value[0], value[1], ready_time >= 0.0 ? "high again" : "not yet high"));
+          end
+          if (value[0] === 1'b1) begin
+            down_seen = 1'b1;
+          end else if (value[0] === 1'b0 && down_seen && ready_time < 0.0 && !early_zero_seen) begin
+            early_zero_seen = 1'b1;
+            fail($sformatf("%s: CORE_DOWN reads 0 in read %0d after the release, before cs_ready is high again", what,
+                           reads));
+          end
+
+          // Keep the values read, each with its number of reads
+          if (reads > 1 && value === shown) begin
+            repeats++;
+          end else begin
+            if (reads > 1) begin
+              history = {history, $sformatf("%h x%0d, ", shown, repeats)};
+            end
+            shown = value;
+            repeats = 1;
+          end
+          if (cycles_ready >= ReadsAfterReady) begin
+            haddr = AddressBlocks;
+            step = 1;
+          end else if (reads >= 400) begin
+            fail($sformatf("%s: cs_ready not high again within %0d hclk cycles of the release", what, reads));
+            finish_bench();
+          end
+        end
+        1: begin
+          blocks = value;
+          haddr = AddressSkipped;
+          step = 2;
+        end
+        2: begin
+          skipped = value;
+          haddr = AddressStatus;
+          step = 3;
+        end
+        3: begin
+          status = value;
+          hsel = 1'b0;
+          htrans = 2'b00;
+          step = 4;
+        end
+      endcase
+    end
+    history = {history, $sformatf("%h x%0d", shown, repeats)};
+    $display("counter clear: %s: STATUS read in %0d hclk cycles after the release: %s; cs_ready high again %.3f ns after the release",
+             what, reads, history, ready_time - release_time);
+    $display("counter clear: %s: %0d hclk cycles after cs_ready rose, BLOCKS %h, SKIPPED %h, STATUS %h", what,
+             ReadsAfterReady, blocks, skipped, status);
+
+    // Judge the reads
+    if (down_expected && !down_seen) begin
+      fail($sformatf("%s: CORE_DOWN never read 1 after the release", what));
+    end
+    if (blocks !== 32'd0 || skipped !== 32'd0) begin
+      fail($sformatf("%s: BLOCKS %h and SKIPPED %h %0d hclk cycles after cs_ready rose, expected 0 and 0", what,
+                     blocks, skipped, ReadsAfterReady));
+    end
+    if (status !== 32'd0) begin
+      fail($sformatf("%s: STATUS %h %0d hclk cycles after cs_ready rose, expected 0", what, status,
+                     ReadsAfterReady));
+    end
+  endtask
+
+  // Power up in test mode from both resets low at time 0. hresetn is released on the
+  // first hclk edge and core_rst_n 0.3 ns later, before the first core_clk edge, so no
+  // core_clk edge falls in the reset and flops without a reset hold X until loaded.
+  task automatic power_up_test_mode();
+    phase = "test mode power-up";
+    wait (core_rst_n === 1'b0 && hresetn === 1'b0);
+    if ($realtime != 0.0 || test_mode !== 1'b1) begin
+      fail($sformatf("%s: resets low from %.3f ns with test_mode %b, expected both from 0 ns with test_mode 1", phase,
+                     $realtime, test_mode));
+    end
+
+    // Release hresetn on the first hclk edge, which still sees it low
+    @(posedge hclk);
+    hresetn <= 1'b1;
+    #(CoreAfterHost);
+    core_rst_n = 1'b1;
+    if (hclk_rises != 1 || last_rise >= 0.0) begin
+      fail($sformatf("%s: core_rst_n released at %.3f ns after %0d hclk edges, core_clk edge at %.3f ns, expected after the first hclk edge and before the first core_clk edge",
+                     phase, $realtime, hclk_rises, last_rise));
+    end
+    $display("counter clear: %s: both resets low from 0 ns, hresetn released on the first hclk edge at %.3f ns, core_rst_n at %.3f ns, before the first core_clk edge at %.3f ns",
+             phase, last_hclk_rise, $realtime, CorePeriod / 2.0);
+    read_after_release(phase, 1'b1, 1'b1);
+  endtask
+
+  // Send one record at a rising edge no earlier than start at which cs_ready is high,
+  // and wait for the rising edge that takes its last beat
+  task automatic send_one(input int record, input realtime start, output realtime send_time,
+                          output realtime edge_time);
+    int first;
+    int cycles = 0;
+    do begin
+      @(posedge core_clk);
+      cycles++;
+      if (cycles > hang_cycles) begin
+        fail($sformatf("%s: cs_ready low for %0d cycles", phase, cycles));
+        finish_bench();
+      end
+    end while (cs_ready !== 1'b1 || $realtime < start - 0.01);
+    send_time = $realtime;
+    first = last_beats_judged;
+    send_record(record);
+    cycles = 0;
+    do begin
+      @(posedge core_clk);
+      cycles++;
+      if (cycles > hang_cycles) begin
+        fail($sformatf("%s: hang, the last beat not taken after %0d cycles", phase, cycles));
+        finish_bench();
+      end
+    end while (last_beats_judged == first);
+    edge_time = $realtime;
+  endtask
+
+  // Check that a pulse stays between the edge that takes a record's last beat and the
+  // next one, and comes while the record's event is held
+  // The event path names the RTL hierarchy.
+  task automatic check_pulse(input realtime edge_time, input realtime fall, input bit event_held);
+    $display("counter clear: %s: low from %.3f to %.3f ns, between the edge at %.3f ns that takes the last beat and the next at %.3f ns",
+             phase, fall, $realtime, edge_time, edge_time + CorePeriod);
+    if (last_rise != edge_time) begin
+      fail($sformatf("%s: a rising core_clk edge at %.3f ns inside the pulse", phase, last_rise));
+    end
+    if (!event_held) begin
+      fail($sformatf("%s: the record's events not held at the pulse, record_sent %b, skipped_sent %b", phase,
+                     dut.u_merge.record_sent, dut.u_merge.skipped_sent));
+    end
+  endtask
+
+  // Pulse core_rst_n between the edge that takes a record's last beat and the next one
+  task automatic core_pulse_between_edges(input int record, input string kind, input real delay, input real width);
+    realtime send_time;
+    realtime edge_time;
+    realtime fall;
+    bit event_held;
+    phase = $sformatf("test mode, core_rst_n %.1f ns after the last beat of the %s, %.1f ns low", delay, kind, width);
+    send_one(record, 0.0, send_time, edge_time);
+    #(delay);
+    event_held = dut.u_merge.record_sent === 1'b1
+                 && dut.u_merge.skipped_sent === cf_beats[record_last_beat[record]][81];
+    fall = $realtime;
+    core_rst_n = 1'b0;
+    drop_stream();
+    #(width);
+    core_rst_n = 1'b1;
+    check_pulse(edge_time, fall, event_held);
+    read_after_release(phase, 1'b0, 1'b1);
+  endtask
+
+  // Find the next hclk edge, and whether it leaves HclkMargin to both core_clk edges around it
+  function automatic realtime next_hclk_rise(input realtime after);
+    return last_hclk_rise + 2.0 * HclkHalfPeriod * ($floor((after - last_hclk_rise) / (2.0 * HclkHalfPeriod)) + 1.0);
+  endfunction
+
+  function automatic bit room_for_hclk_edge(input realtime edge_time);
+    realtime hclk_edge = next_hclk_rise(edge_time);
+    return hclk_edge - edge_time >= HclkMargin && edge_time + CorePeriod - hclk_edge >= HclkMargin;
+  endfunction
+
+  // Pulse hresetn from between the edge that takes a record's last beat and the next hclk
+  // edge up to that edge. The record is sent again, moved by as many cycles as bring its
+  // last beat before a fitting hclk edge at the same latency, until one ends so. Each of
+  // those counts, and the pulse must clear them all.
+  task automatic host_pulse_between_edges(input int record, input string kind);
+    realtime send_time;
+    realtime edge_time;
+    realtime hclk_edge;
+    realtime fall;
+    bit event_held;
+    int later;
+    int tries = 0;
+    phase = $sformatf("test mode, hresetn after the last beat of the %s up to the next hclk edge", kind);
+    send_one(record, 0.0, send_time, edge_time);
+    tries++;
+    while (!room_for_hclk_edge(edge_time)) begin
+      if (tries >= 8) begin
+        fail($sformatf("%s: no last beat with room before the next hclk edge in %0d records", phase, tries));
+        finish_bench();
+      end
+      later = int'((edge_time - send_time) / CorePeriod) + 40;
+      while (!room_for_hclk_edge(edge_time + later * CorePeriod)) begin
+        later++;
+      end
+      send_one(record, send_time + later * CorePeriod, send_time, edge_time);
+      tries++;
+    end
+    hclk_edge = next_hclk_rise(edge_time);
+
+    // Fall halfway to the hclk edge and rise on it, which still sees hresetn low
+    #((hclk_edge - edge_time) / 2.0);
+    event_held = dut.u_merge.record_sent === 1'b1
+                 && dut.u_merge.skipped_sent === cf_beats[record_last_beat[record]][81];
+    fall = $realtime;
+    hresetn = 1'b0;
+    @(posedge hclk);
+    hresetn <= 1'b1;
+    check_pulse(edge_time, fall, event_held);
+    $display("counter clear: %s: the hclk edge %.3f ns after the last beat and %.3f ns before the next core_clk edge, record sent %0d times to find it",
+             phase, hclk_edge - edge_time, edge_time + CorePeriod - hclk_edge, tries);
+    if ($realtime - hclk_edge > 0.001 || hclk_edge - $realtime > 0.001) begin
+      fail($sformatf("%s: hresetn released at %.3f ns, expected on the hclk edge at %.3f ns", phase, $realtime,
+                     hclk_edge));
+    end
+    read_after_release(phase, 1'b1, 1'b0);
   endtask
 
   // Send the case's skipped records back to back, and pulse one reset pin low 0.5 ns
@@ -637,15 +913,45 @@ module tb_counter_clear;
     expect_cleared(phase, core_pin);
   endtask
 
-  // Run the power-up pulse, a pulse on each reset pin and a count from 0, in test mode
+  // Run power-up, a reset pulse between two core_clk edges after each kind of record,
+  // a pulse on each reset pin in a stream and a count from 0, in test mode
   // In test mode either pin clears the counters at once, so the watch on
   // counter changes off a rising edge stays off.
   task automatic run_test_mode();
+    real delays [3] = '{0.2, 0.9, 1.7};
+    real widths [3] = '{0.5, 2.0, 3.5};
+    string kinds [2] = '{"skipped record", "good 4x4 record"};
+    int chosen [2];
+    int good;
     int skipped_records = 0;
+    chosen[0] = -1;
     for (int record = 0; record < record_last_word.size(); record++) begin
       skipped_records += int'(cf_beats[record_first_beat[record]][81]);
+      if (chosen[0] < 0 && cf_beats[record_first_beat[record]][81]
+          && record_first_word[record] == record_last_word[record]) begin
+        chosen[0] = record;
+      end
     end
-    start_up_test_mode();
+
+    // Take the good record from the end of the case
+    good = record_last_word.size() - 1;
+    chosen[1] = good;
+    if (chosen[0] < 0 || cf_beats[record_first_beat[good]][81] || record_last_beat[good] - record_first_beat[good] != 3) begin
+      fail($sformatf("case %s has no one-word skipped record, or does not end with a good record of 4 beats", case_name));
+      finish_bench();
+    end
+
+    // Report every case that fails, since each checks a different pulse
+    max_errors = 64;
+    power_up_test_mode();
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int delay = 0; delay < 3; delay++) begin
+        for (int width = 0; width < 3; width++) begin
+          core_pulse_between_edges(chosen[kind], kinds[kind], delays[delay], widths[width]);
+        end
+      end
+      host_pulse_between_edges(chosen[kind], kinds[kind]);
+    end
     pulse_after_last_beat(1'b1, skipped_records / 2);
     pulse_after_last_beat(1'b0, skipped_records);
     count_again(40);
@@ -655,16 +961,19 @@ module tb_counter_clear;
     real leads [3] = '{0.2, 0.3, 0.45};
     void'($value$plusargs("cases=%s", case_folder));
     load_case("counter_clear");
-    if ($test$plusargs("test_mode")) begin
+    wait (core_rst_n === 1'b0 && hresetn === 1'b0);
+    if (power_up_run()) begin
       run_test_mode();
     end else begin
       start_up();
-      watching = 1'b1;
+      watching = !test_mode;
       for (int run = 0; run < 3; run++) begin
         reset_while_counting(run, leads[run]);
       end
       count_again(40);
-      $display("counter clear: %0d counter changes off a rising core_clk edge", off_edge_changes);
+      if (!test_mode) begin
+        $display("counter clear: %0d counter changes off a rising core_clk edge", off_edge_changes);
+      end
     end
     finish_bench();
   end

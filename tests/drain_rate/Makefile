@@ -17,19 +17,21 @@ MODELS := $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_VERILOG)/sg13
   $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v
 
-# Mended sources, and release 1.1.1's, which still drain at two beats in three cycles
+# Mended sources, release 1.3's, which reads a group only after handing off the one before,
+# and release 1.1.1's, which drains at two beats in three cycles
 LP_SOURCE ?= $(ROOT)/build/lp/src
-BEFORE_SOURCE ?= $(ROOT)/build/eco2/src
+BEFORE_SOURCE ?= $(ROOT)/build/lp13/src
+BEFORE_111_SOURCE ?= $(ROOT)/build/eco2/src
 
 # Files of the low-power top, with their source root swapped for the one given
 design_files = $(shell cd $(ROOT) && $(PYTHON) -c 'import json; print(" ".join(f.replace("build/lp/src", "$(1)", 1) for f in json.load(open("designs/hinterland_t1_lp.json"))["files"]))')
 
-# A run that fails with one of these lines failed for the fault that the mend removes
+# A run that fails with one of these lines failed for the slow drain
 EXPECTED_FAILURE := ^drain_rate: FAIL: .* beats in [0-9]+ cycles from the first, limit
 
-.PHONY: all lp before clean
+.PHONY: all lp before before-111 clean
 
-all: lp before
+all: lp before before-111
 
 # Fail at once on a missing input, since a run without it proves nothing
 define need
@@ -59,12 +61,21 @@ lp:
 	  echo "$(NAME): PASS"; \
 	else echo "FAIL: $(NAME) on $(LP_SOURCE), see $(BUILD)/lp/sim.log"; exit 1; fi
 
-# The release before the mend must fail, and for the slow drain alone
+# Judge a run that must fail, and for the slow drain alone: run name, source root
+define expect_slow
+	@if [ "$$(cat $(BUILD)/$(1)/status)" != 0 ] && grep -qE "$(EXPECTED_FAILURE)" $(BUILD)/$(1)/sim.log; then \
+	  echo "$(NAME): $(1) PASS, the bench failed as expected: $$(grep -m1 -E "$(EXPECTED_FAILURE)" $(BUILD)/$(1)/sim.log)"; \
+	else echo "FAIL: $(NAME) on $(2) did not fail with the slow drain, see $(BUILD)/$(1)/sim.log"; exit 1; fi
+endef
+
+# The releases before the mend must fail
 before:
 	$(call simulate,before,$(BEFORE_SOURCE))
-	@if [ "$$(cat $(BUILD)/before/status)" != 0 ] && grep -qE "$(EXPECTED_FAILURE)" $(BUILD)/before/sim.log; then \
-	  echo "$(NAME): before PASS, the bench failed as expected: $$(grep -m1 -E "$(EXPECTED_FAILURE)" $(BUILD)/before/sim.log)"; \
-	else echo "FAIL: $(NAME) on $(BEFORE_SOURCE) did not fail with the slow drain, see $(BUILD)/before/sim.log"; exit 1; fi
+	$(call expect_slow,before,$(BEFORE_SOURCE))
+
+before-111:
+	$(call simulate,before-111,$(BEFORE_111_SOURCE))
+	$(call expect_slow,before-111,$(BEFORE_111_SOURCE))
 
 clean:
 	rm -rf $(BUILD)

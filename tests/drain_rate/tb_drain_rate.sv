@@ -11,7 +11,7 @@ module tb_drain_rate;
   localparam logic [31:0] ControlAll = 32'h0000_00F1;
   localparam real CorePeriod = 7.407;
   localparam real HclkHalfPeriod = 10.0;
-  localparam int MaxErrors = 8;
+  localparam int MaxErrors = 16;
 
   // Ports
   logic        core_clk = 1'b0;
@@ -268,14 +268,35 @@ module tb_drain_rate;
     end
   endtask
 
-  // Print a record's rate without a limit
-  task automatic report_rate(input int record, input string what);
-    longint first_cycle = beat_cycle[record_first_beat[record]];
-    longint last_cycle = beat_cycle[record_last_beat[record]];
-    int beats = record_last_beat[record] - record_first_beat[record] + 1;
-    $display("drain rate: %s: %0d beats in %0d cycles from the first, reported, not judged", what, beats,
-             last_cycle - first_cycle);
-  endtask
+  // Limit a record by the bank store's reads, from its header
+  // A group of c columns needs ceil(c/4) flag words and one word per decoded plane, and
+  // leaves no faster than one beat a cycle, so it costs the larger of the two counts.
+  function automatic int bank_bound(input int record);
+    logic [63:0] header = cs_words[record_first_word[record]][63:0];
+    int width = header[22:16];
+    int height = header[29:23];
+    int planes = header[43:40];
+    int passes = header[49:44];
+    int decoded;
+    int columns;
+    int group_cycles = 0;
+
+    // Count the planes down to the last pass's plane
+    if (passes == 0) begin
+      decoded = 0;
+    end else if (passes == 1) begin
+      decoded = 1;
+    end else begin
+      decoded = 2 + (passes - 2) / 3;
+    end
+
+    // Sum the groups of one stripe, then every stripe
+    for (int first = 0; first < width; first += 16) begin
+      columns = width - first < 16 ? width - first : 16;
+      group_cycles += (columns + 3) / 4 + decoded > columns ? (columns + 3) / 4 + decoded : columns;
+    end
+    return (height + 3) / 4 * group_cycles + 6;
+  endfunction
 
   // Send a record behind cf_ready held low, then release cf_ready and take its beats
   task automatic send_stalled(input int record, input string what);
@@ -362,14 +383,34 @@ module tb_drain_rate;
     check_rate(2, "64x64 record of 8 planes after the stall", 1030);
     repeat (20) @(posedge core_clk);
 
-    // Report the records of 12 planes after the same stall
-    // A drain of 12 planes fetches its next group of words only after the previous one was handed off, so it runs
-    // slower than one beat per cycle. The model gives about 19,500 and 5,400 engine cycles for these records.
+    // Records of 12 planes after the same stall
+    // A group of 16 columns needs 4 + 12 words here, so a drain that reads the next group only after handing
+    // off the previous one falls below one beat a cycle. The model gives about 19,500 and 5,400 engine cycles.
     send_stalled(3, "64x64 record of 12 planes");
-    report_rate(3, "64x64 record of 12 planes after the stall");
+    check_rate(3, "64x64 record of 12 planes after the stall", 1030);
     repeat (20) @(posedge core_clk);
     send_stalled(4, "32x32 record of 12 planes");
-    report_rate(4, "32x32 record of 12 planes after the stall");
+    check_rate(4, "32x32 record of 12 planes after the stall", 262);
+    repeat (20) @(posedge core_clk);
+
+    // Records of one nonzero sample with every pass, and a narrow one of 2 planes
+    // The model gives at most about 12,800 engine cycles for these and the two records below.
+    send_stalled(5, "64x64 record of 12 planes and one sample");
+    check_rate(5, "64x64 record of 12 planes and one sample after the stall", 1030);
+    repeat (20) @(posedge core_clk);
+    send_stalled(6, "64x64 record of 9 planes and one sample");
+    check_rate(6, "64x64 record of 9 planes and one sample after the stall", 1030);
+    repeat (20) @(posedge core_clk);
+    send_stalled(7, "4x64 record of 2 planes");
+    check_rate(7, "4x64 record of 2 planes after the stall", 70);
+    repeat (20) @(posedge core_clk);
+
+    // Records with groups of more words than beats, limited by the bank store's reads
+    send_stalled(8, "1x64 record of 6 planes");
+    check_rate(8, "1x64 record of 6 planes after the stall", bank_bound(8));
+    repeat (20) @(posedge core_clk);
+    send_stalled(9, "24x64 record of 10 planes");
+    check_rate(9, "24x64 record of 10 planes after the stall", bank_bound(9));
 
     // Every record counted
     repeat (40) @(posedge core_clk);
