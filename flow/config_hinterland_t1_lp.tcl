@@ -21,3 +21,10 @@ set released_pins build/lp/pins/hinterland_t1.tsv
 # stages missed their bound by 5.6 ns after the tree. The released top has it
 # beside the pin, so the derivative keeps it in the west column.
 lappend west_units u_core_reset_sync
+
+# Input hold
+# On a layout of the counters' test-mode mend, sign-off read hold at a
+# codestream input 0.127 ns worse than the routed repair (-0.075 ns against
+# +0.052 ns, cs_data[31] into the input stage), so the core_clk inputs are
+# repaired with 0.15 ns more hold than the other paths.
+set port_hold_margin 0.15

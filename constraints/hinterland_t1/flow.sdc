@@ -66,3 +66,14 @@ if {![info exists ::env(FLOW_STEP)] || $::env(FLOW_STEP) ne "synthesis"} {
     -to [get_pins {u_core_reset_sync.*/RESET_B u_count_reset_sync.*/RESET_B
       north_reset_stage*/RESET_B north_reset_stage*/D south_reset_stage*/RESET_B south_reset_stage*/D}]
 }
+
+# Hold margin at the core_clk inputs
+# Layout and sign-off each measure the input budgets from the mean clock
+# arrival on their own parasitics, and the fast corner's wires are lighter at
+# sign-off, so an input's hold can read up to 0.13 ns worse there than in
+# repair. A level that sets port_hold_margin repairs those inputs against
+# that much more hold.
+if {[info exists ::port_hold_margin] && (![info exists ::env(FLOW_STEP)] || $::env(FLOW_STEP) ne "synthesis")} {
+  set_input_delay {*}[at_mean_arrival core_clk] -min [expr {-$::port_hold_margin}] \
+    [get_ports {cs_valid cs_data[*] cs_last cf_ready}]
+}
