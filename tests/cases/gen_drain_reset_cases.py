@@ -53,6 +53,7 @@ def drain_rate_records():
         sized(rng, 0x0008, 4, 64, HH, 2, passes=max_passes(2)),
         sized(rng, 0x0009, 1, 64, LL, 6, passes=max_passes(6)),
         sized(rng, 0x000A, 24, 64, HL, 10, passes=max_passes(10), density=0.2),
+        sized(rng, 0x000B, 2, 64, HH, 1, passes=max_passes(1)),
     ]
 
 

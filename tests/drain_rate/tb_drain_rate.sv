@@ -411,6 +411,12 @@ module tb_drain_rate;
     repeat (20) @(posedge core_clk);
     send_stalled(9, "24x64 record of 10 planes");
     check_rate(9, "24x64 record of 10 planes after the stall", bank_bound(9));
+    repeat (20) @(posedge core_clk);
+
+    // Two columns of one plane read two words a stripe for its two beats, so the next
+    // stripe's gate must be asked while the flag word is read
+    send_stalled(10, "2x64 record of 1 plane");
+    check_rate(10, "2x64 record of 1 plane after the stall", bank_bound(10));
 
     // Every record counted
     repeat (40) @(posedge core_clk);
