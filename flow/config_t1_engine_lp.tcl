@@ -15,3 +15,9 @@ set cts_sink_buffers {sg13g2_buf_2 sg13g2_buf_4}
 # Pins
 # The derivative keeps the released pins, read from the released layout.
 set released_pins build/lp/pins/t1_engine.tsv
+
+# Placement
+# In the first layout of release 1.4, placement put inverter pairs on 20 of the
+# 320 SRAM read data nets, so 20 capture flops stayed away from their pins, and
+# one of them missed setup by 0.013 ns (bank 2, A_DOUT[18], 138 um away).
+set keep_read_nets 1

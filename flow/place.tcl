@@ -7,6 +7,26 @@ read_libraries
 read_constraints
 set_dont_use $dont_use_cells
 
+# Keep the SRAM read data nets whole
+# Timing-driven placement buffers some A_DOUT nets with inverter pairs, which the
+# capture step below does not follow, so their flops stay where placement left
+# them. A level that sets keep_read_nets keeps repair off those nets from here on.
+if {[info exists keep_read_nets] && $keep_read_nets} {
+  set kept 0
+  foreach macro [[ord::get_db_block] getInsts] {
+    if {![[$macro getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$macro getITerms] {
+      if {[string match A_DOUT* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+        [$iterm getNet] setDoNotTouch 1
+        incr kept
+      }
+    }
+  }
+  puts "place: $kept SRAM read data nets kept from repair"
+}
+
 # Place again with timing, now that the chains are stitched
 global_placement -timing_driven -incremental -density $placement_density -pad_left 1 -pad_right 1
 
