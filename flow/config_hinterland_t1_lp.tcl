@@ -28,3 +28,18 @@ lappend west_units u_core_reset_sync
 # +0.052 ns, cs_data[31] into the input stage), so the core_clk inputs are
 # repaired with 0.15 ns more hold than the other paths.
 set port_hold_margin 0.15
+
+# Routed repair
+# On the second layout of release 1.4 the detailed routes of the north strip's
+# dispatch paths read 0.93 ns worse than their global routes, and the repair
+# stopped after one round at -0.097 ns, since a second round would have gained
+# too little for its rule. The top keeps every round that gains, up to four.
+set routed_repair_rounds 4
+set routed_repair_all_gains 1
+
+# Repair
+# On the same layout the dispatch paths' global routes read 0.93 ns better than
+# their detailed routes, where the north strip's wires lie close together, and
+# the global route's repair left them alone at +0.59 ns. The clock tree and
+# global route repairs aim at 0.5 ns of setup.
+set setup_margin 0.5
