@@ -308,9 +308,10 @@ Release 1.3 review
 The changes of release 1.3 were reviewed after they had been made and laid out, from the
 requirements, the plan, the interface and the RTL of the low-power copy, by working cases
 through them cycle by cycle and in simulation. The review came after the layout of run
-42. Its faults in the RTL stand in the integration guide's *Known limits* and are not
-mended in release 1.3: a layout with the mend of R3 and R6 missed hold at the top's
-``cs_data`` pins (run record *Run 42*, section "A layout not kept").
+42. Its faults in the RTL (R1, R2, R3 and R6) were not mended in release 1.3, since a
+layout with the mend of R3 and R6 missed hold at the top's ``cs_data`` pins (run record
+*Run 42*, section "A layout not kept"). Release 1.4 mends all four (*Specification*,
+"Release 1.4").
 
 .. list-table::
    :header-rows: 1
@@ -326,20 +327,21 @@ mended in release 1.3: a layout with the mend of R3 and R6 missed hold at the to
        cycles and then released, sends its 1,024 beats in 1,085 cycles, one idle cycle a
        group, where the plan said that only ten or more planes leave gaps.
      - medium
-     - The plan and the interface give the read time of a group, ceil(c/4) + P + 4
-       cycles for c columns and P decoded planes, and the rule that follows from it
-       (eight planes or fewer at 16 columns).
-     - ``tests/drain_rate`` measures the 12-plane records; the 9-plane case was run in
-       the review's own bench, which is not kept.
+     - Release 1.4: two receive slots, so the next group is read while one waits and
+       one is sent, and the next stripe's gate asked ahead. A group of 16 columns leaves
+       a beat a cycle up to 12 planes.
+     - ``tests/drain_rate``, with 64x64 records of 9 and 12 planes; fails on release
+       1.3.
    * - R2
      - A one-column record of 2 planes, decoded and then released, sends one beat in
        every 7 cycles, and a 4x64 record of 2 planes 64 beats in 102 cycles, where the
        interface said that decoded beats leave in every cycle.
      - high
-     - None in release 1.3: a second receive buffer would take about 960 flops an
-       engine. The interface gives the rate of narrow groups, and the integration
-       guide lists it.
-     - The interface's formula; not judged by a bench.
+     - Release 1.4, as R1. A group whose ceil(c/4) + P words are no more than its c
+       beats leaves a beat a cycle, and a group with more words (one column) leaves at
+       the bank store's read rate, which the interface gives.
+     - ``tests/drain_rate``, with a 4x64 record of 2 planes (64 beats in 63 cycles) and
+       one-column and 24-column records against the read bound.
    * - R3
      - In test mode, a skipped record's last beat is taken at an edge, and ``hresetn``
        (or a 2 ns ``core_rst_n`` pulse) falls and rises before the next edge. The
@@ -347,12 +349,11 @@ mended in release 1.3: a layout with the mend of R3 and R6 missed hold at the to
        reset, still hold 1 and count at the next edge, so BLOCKS and SKIPPED read 1
        after the reset.
      - high, in test mode only
-     - None in release 1.3. Resetting both flags with the counters' reset mends it
-       without a change in functional use, where the counters' reset is
-       ``host_reset_n``, held for two edges after ``hresetn`` rises. Listed in the
-       integration guide.
-     - ``make -C tests/counter_clear testmode``, which fails on release 1.3 and passed
-       on the mend; a listed miss, outside CI.
+     - Release 1.4 resets both flags and the snapshot's counts with the counters'
+       reset, without a change in functional use, where the counters' reset is
+       ``host_reset_n``, held for two edges after ``hresetn`` rises.
+     - The test-mode run of ``tests/counter_clear``, in CI, which fails on release
+       1.3.
    * - R4
      - A core reset asserted 0.5 ns after an edge T: ``count_run`` falls at T+2, and the
        counters and the snapshot first hold 0 at T+3, the third edge after the reset,
@@ -371,8 +372,7 @@ mended in release 1.3: a layout with the mend of R3 and R6 missed hold at the to
        the pulse, ``u_config_valid_sync``, which has no reset, has never been clocked,
        and the first snapshot shows CORE_DOWN unknown for about 6 ``hclk`` cycles.
      - low
-     - None in release 1.3. A reset of that synchronizer by the core reset mends it.
-       Listed in the integration guide.
-     - ``make -C tests/counter_clear testmode`` (STATUS reads X after the release); the
-       four-state reset simulation, whose reset sequence runs the clocks, sees no
-       unknown value.
+     - Release 1.4 resets that synchronizer with the core reset.
+     - The test-mode run of ``tests/counter_clear`` (release 1.3's STATUS reads X after
+       the release); the four-state reset simulation, whose reset sequence runs the
+       clocks, sees no unknown value on either release.

@@ -372,8 +372,8 @@ of floorplan or routing. In each engine the 46 new registers join one chain, beh
 register of the decoder, so that chain of the top grows by 184 flops over the four
 engines and the tester's lengths change (*Scan and test mode*).
 
-Views of releases 1.2 and 1.3
------------------------------
+Views of releases 1.2 to 1.4
+----------------------------
 
 ``make handoff`` writes the views of the low-power pair in ``build/handoff/t1_engine_lp``
 and ``build/handoff/hinterland_t1_lp``, in the same files, from the layouts in
@@ -387,15 +387,18 @@ LEF, both levels  the same outline, pins, pin order and blocked layers; the engi
                   straps are those of its released grid
 Liberty           new timing values; the pins and their constraints stay, and the engines'
                   clock latency moves with their new trees
-netlists          new netlists from synthesis with a weight on power; the engine has 9,157
-                  scan flops on four chains, and the raw lanes two branch clock gates
+netlists          new netlists from synthesis with a weight on power; the engine of release
+                  1.4 has 10,141 scan flops on four chains (9,157 in release 1.2), and the
+                  raw lanes two branch clock gates
 GDS, SPEF         new layouts of both levels
 ================= ============================================================================
 
-A chip that uses release 1.1.1 takes release 1.2 or 1.3 by the top's new views and GDS,
-without a change of floorplan, pins or supply. Release 1.3 writes the same files from its
-new layouts, and its top's own chain grows with the beat buffers' new flops. The scan chain lengths of the top change with the
-engines' chains, so the tester takes them from the new netlists.
+A chip that uses release 1.1.1 takes release 1.2, 1.3 or 1.4 by the top's new views and
+GDS, without a change of floorplan, pins or supply. Releases 1.3 and 1.4 write the same
+files from their new layouts. Release 1.3's top chain grows with the beat buffers' new
+flops, and release 1.4's engine chains with the drain's second receive slot. The scan
+chain lengths of the top change with the engines' chains, so the tester takes them from
+the new netlists.
 
 Building and checking the views
 -------------------------------
@@ -627,24 +630,22 @@ Known limits
   an enable and its clock leaves stay as released for the port skew bound, and the
   six-place beat buffers of release 1.3 add 0.81 mW. Its routed repair margin of 0.45 ns
   was set from one path.
-* Once decoded, records of 64 columns with nine or more decoded planes, and narrower
-  records, leave fewer beats than one a cycle, because the drain reads a group's words into
-  its one receive buffer only after the group before it has been handed on (*Interface*,
-  "Coefficient port"). After a stall a 64x64 block of 12 planes sends its 1,024 beats in
-  1,271 cycles from the first (``make -C tests/drain_rate``, reported and not judged), one
-  of 9 planes in 1,085, and a one-column block of 2 planes one beat in 7 cycles (from a
-  bench of the release 1.3 review, not kept). A second receive buffer would take about 960
-  flops an engine and was not made. With ``cf_ready`` high during decoding the MQ lane sets
-  the pace, so the workload figure is not changed.
-* In test mode either reset pin clears SKIPPED and BLOCKS at once, as every reset does
-  there, so a snapshot taken as a core reset asserts can still show a count with some bits
-  cleared. A record whose last beat is taken at the edge before such a reset still counts
-  at the edge after it, since ``record_sent`` and ``skipped_sent`` have no reset, so the
-  counters can read 1 after a reset that falls between two edges (*Design review*,
-  "Release 1.3 review", R3). At power-up in test mode, a reset pulse with no ``core_clk``
-  edge in it leaves ``u_config_valid_sync`` unknown, and the first snapshots' CORE_DOWN
-  with it (R6). ``make -C tests/counter_clear testmode`` shows both and fails on release
-  1.3, a listed miss that CI does not run.
+* A decoded group whose words outnumber its beats, in a record of one column or of a few
+  columns with many planes, leaves at the bank store's read rate of one word a cycle, so
+  such a record takes about the sum of max(c, ceil(c/4) + P) cycles over its groups
+  (*Interface*, "Coefficient port"). After a stall a one-column block of 6 planes sends
+  its 16 beats in 54 cycles from the first and a 24-column block of 10 planes its 384 beats
+  in 407 (``make -C tests/drain_rate``). The one-column record stays within its bound on
+  releases 1.1.1 and 1.3 as well, since beats already read before the stall leave first,
+  so the 24-column record alone tells the releases apart there.
+* In test mode either reset pin clears SKIPPED, BLOCKS, the snapshot's counts and the
+  merge's record flags at once, as every reset does there. The ``hclk`` side takes a
+  snapshot behind its synchronized toggle, but a core reset in test mode can clear the
+  snapshot's counts at that ``hclk`` edge, and the registers can then show some bits of the
+  count before the reset and others cleared until the next snapshot, about five ``hclk``
+  cycles later. This follows from the RTL and was not simulated, since a zero-delay run
+  samples every bit at one instant. The planted-skew runs of ``tests/counter_clear`` cover
+  the ``core_clk`` side alone.
 * ``u_host_reset_sync`` and ``u_count_reset_sync`` synchronize the same copy of
   ``hresetn``. If they resolve its release one edge apart, the counters' clear can come
   back for a cycle after they have started, and a record that leaves in those edges is
@@ -656,8 +657,9 @@ Known limits
   with a 40 ns bound its limit on ``set_max_delay`` failed (slack, crossings and exceptions
   passed). Flat timing's enable mode times the change at every flop of the block instead,
   and the engine's sign-off times it inside the engine.
-* The drain's proof in ``make prove-lp`` compares release 1.3's drain with its own copy, so
-  its six credits and earlier hand-off rest on the benches, not on a proof.
+* The drain's proof in ``make prove-lp`` compares release 1.4's drain with its own copy, so
+  its six credits, earlier hand-off, second receive slot and the stripe gate asked ahead
+  rest on the benches, not on a proof.
 * The functional ECO's new registers take clock leaves up to 300 um from their buffers,
   since the leaves near the MQ decoder were full. One leaf buffer was sized up for the
   clock slew limit. The tree was not rebalanced, and the engine's change budget has 9

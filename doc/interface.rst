@@ -87,15 +87,15 @@ decodes them and however long each takes. A good record gives ``ceil(height/4) x
 beats, the last with ``cf_last`` = 1. A record that fails the header check, or that the
 engine finds bad, gives one beat with ``cf_skipped`` = 1, ``cf_last`` = 1, ``cf_data`` = 0
 and its tag. With ``cf_ready`` high, the beats of a record are separated by idle cycles
-while its engine has not decoded them, and once it has, they leave in every cycle as long
-as the engine reads each group of columns faster than it sends it. The engine reads a
-group of c columns (16, or fewer at a block's right edge) with P decoded magnitude planes
-in ceil(c/4) + P + 4 cycles, starting when the group before it has been handed on, and
-sends one beat a column. Records of 64 columns with eight or fewer decoded planes
-therefore leave one beat a cycle, while narrower groups and more planes leave gaps (after
-a stall, 1,024 beats of a 64x64 block in 1,271 cycles with 12 planes in the drain rate
-bench, and in the benches of the release 1.3 review 1,085 cycles with 9 planes and 16
-beats of a one-column block of 2 planes in 57). While ``cf_ready`` is low the block stops,
+only while its engine has not decoded them. Once decoded, they leave in every cycle.
+The engine reads a group of c columns (16, or fewer at a block's right edge) as
+ceil(c/4) flag words and one word for each of its P decoded magnitude planes, one word a
+cycle, while it sends the group before, and sends one beat a column. Every group whose
+ceil(c/4) + P words are no more than its c beats therefore leaves one beat a cycle, which
+holds for groups of 16 columns up to 12 planes and for narrow groups such as four columns
+of two planes. A group with more words than beats (one column, or a few columns with many
+planes) takes ceil(c/4) + P cycles, the bank store's read rate, so a record takes about
+the sum of max(c, ceil(c/4) + P) over its groups. While ``cf_ready`` is low the block stops,
 and every engine stops once its 6 beats of buffer in the merge are full. Between beats,
 ``cf_data``, ``cf_tag``, ``cf_last`` and ``cf_skipped`` keep the values of the last beat
 presented, except that a core reset sets ``cf_last`` and ``cf_skipped`` to 0.
@@ -157,10 +157,9 @@ shows it within 6 ``hclk`` and 4 ``core_clk`` cycles of that edge (8 ``hclk`` cy
 135 and 50 MHz). Both counters are updated together, so a read of each shows a state
 that the core had. A core reset clears them at a ``core_clk`` edge, the third after it
 asserts, so a read shows the count before the reset or 0. ``hresetn`` clears them at
-once, and so does either reset pin in test mode. There a record whose last beat is taken
-at the edge before a reset that ends before the next edge still counts after it, and
-after a power-up in which no ``core_clk`` edge falls in the reset, CORE_DOWN reads
-unknown in the first snapshots (*Integration guide*, "Known limits").
+once, and so does either reset pin in test mode, where a reset that begins and ends
+between two ``core_clk`` edges also drops a record whose last beat was taken at the edge
+before it.
 
 Resets
 ======
@@ -245,16 +244,31 @@ an engine finds a dispatched record bad                 one skipped beat in the 
 Earlier releases
 ================
 
-This document gives release 1.3, the low-power levels ``t1_engine_lp`` and
-``hinterland_t1_lp``. The levels of release 1.1.1 and before (``t1_engine``,
-``hinterland_t1`` and their kit-update and functional ECO levels) have the same ports and
-registers and differ in three ways:
+This document gives release 1.4, the low-power levels ``t1_engine_lp`` and
+``hinterland_t1_lp``. Release 1.3, the same levels before the mend of release 1.4,
+differs in three ways:
+
+* The engine reads a group's words only after the group before has been handed to its
+  emission, so a group takes ceil(c/4) + P + 4 cycles before its beats. Groups of 16
+  columns with nine or more planes, and narrower groups, leave gaps (after a stall,
+  1,024 beats of a 64x64 block of 12 planes in 1,271 cycles, of 9 planes in 1,085).
+* In test mode a record whose last beat is taken at the edge before a reset that ends
+  before the next edge still counts after it, and a snapshot taken as such a core reset
+  asserts can show some bits of a count cleared and others not.
+* In test mode, after a power-up in which no ``core_clk`` edge falls in the reset,
+  CORE_DOWN reads unknown in the first snapshots.
+
+The levels of release 1.1.1 and before (``t1_engine``, ``hinterland_t1`` and their
+kit-update and functional ECO levels) have the same ports and registers and differ from
+release 1.4 in three ways:
 
 * Each engine starts with 4 output credits and the merge buffers 4 beats of it, so a
   decoded record leaves at most four beats in six cycles. A record without passes leaves
   two in three (1,024 beats in 1,533 cycles).
 * A core reset clears SKIPPED and BLOCKS at once. A snapshot taken as the reset asserts
-  can show some bits of a count cleared and others not, for one snapshot.
+  can show some bits of a count cleared and others not, for one snapshot. In test mode a
+  record whose last beat is taken at the edge before an ``hresetn`` pulse that ends
+  before the next ``core_clk`` edge still counts after it.
 * CORE_DOWN follows a core reset within 6 ``hclk`` and 3 ``core_clk`` cycles.
 
 Verification

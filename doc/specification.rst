@@ -1360,12 +1360,7 @@ and six credits keep a beat in every cycle. The drain also hands a received grou
 emission (``handoff``), and loads the next stripe of a block without passes
 (``zero_load``), in the cycle that selects the last column of the group before, not only
 once the emission is empty. The register ``emit_one``, which follows ``emit_left``, marks
-that column, so the decision adds no compare of the count. The engine reads a group's
-words into one receive buffer after the group before it has been handed on. A group of c
-columns with P decoded planes takes ceil(c/4) + P + 4 cycles (its flag words, a word for
-each plane, three cycles of read latency and one to mark the buffer full), so groups of 16
-columns with nine or more planes, and narrower groups, take longer to read than to send,
-and their beats leave with gaps.
+that column, so the decision adds no compare of the count.
 
 The bank store's checks that look back over cycles (``$past``) count the ``core_clk``
 edges since the last reset in a register that only simulation reads, cleared at once by
@@ -1375,15 +1370,62 @@ while ``$past`` still holds a grant from before it.
 
 A core reset clears SKIPPED and BLOCKS at a ``core_clk`` edge. ``u_count_clear_sync``, a
 two-flop synchronizer of the counters' reset, clears them at the third edge after the
-reset asserts, and ``status_hold``, which the core reset does not clear, masks the counts
-with the same signal. The snapshot takes ``config_valid``, which the core reset clears at
-once, through a second synchronizer, ``u_config_valid_sync``, without a reset, so that it
-keeps the core's state across an AHB reset. A snapshot therefore never samples a register
-that the core reset clears at once, and shows a count that the core held or 0.
-``hresetn`` clears the counters at once together with ``status_hold``, and in test mode
-either reset pin clears them at once, as every reset pin acts at once there.
-``record_sent`` and ``skipped_sent`` have no reset, so that the counters' inputs change
-only at clock edges. ``cf_valid`` is 0 from a reset on, so they are 0 one edge later.
+reset asserts, and ``status_hold``, which the core reset does not clear in functional
+use, masks the counts with the same signal. The snapshot takes ``config_valid``, which
+the core reset clears at once, through a second synchronizer, ``u_config_valid_sync``. A
+snapshot therefore never samples a register that the core reset clears at once, and
+shows a count that the core held or 0. ``hresetn`` clears the counters at once together
+with ``status_hold``, and in test mode either reset pin clears them at once, as every
+reset pin acts at once there (release 1.4 gives what else it clears).
+
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3 with a second patch, ``lp/lp_mend.patch``, which ``make
+lp-src`` applies after ``lp/lp.patch``. It mends the drain's rate for groups with more
+words than the receive side could read in time, and two faults of the counters and STATUS
+in test mode. ``make lp-src`` also writes release 1.3's copy in ``build/lp13/src``, on
+which the benches of these mends must fail.
+
+The drain reads a group of c columns as ceil(c/4) flag words and one word for each of its
+P decoded planes, one word a cycle, and its words arrive three cycles after their grant.
+Release 1.3 had one receive buffer besides the emission's copy, so it read a group only
+after the group before had been handed on, and each group took ceil(c/4) + P + 4 cycles
+before its first beat. Release 1.4 has two receive slots. A group claims a free slot at
+its first word's grant, its description (columns, rows, the last group) is stored there,
+and its words land in that slot. ``req_slot``, ``land_slot`` and ``hand_slot`` step at a
+group's last grant, its last landed word and its hand-off, since groups are requested, land
+and are handed on in one order. The hand-off copies the oldest full slot into the
+emission's registers in the cycle that selects the last column of the group before, so
+one group is sent, one waits and the next is read. A slot is free for the next group's
+first word in the cycle that hands it off, and a group can be handed off in the cycle in
+which its last word lands. That word is always a plane word. It is copied from its slot
+to the emission one cycle later (``late_valid``), and the first column's select in that
+cycle takes its bits from the slot. A slot is so held for w + 2 cycles of a group's w
+words at the least, which two slots cover while the groups before are sent if
+2c >= w + 2. Read data from the banks arrives late in the cycle, so it goes only to the
+slots. The drain also asks the sequencer's gate
+for the next stripe while a stripe's last group is read (``next_stripe_granted``), not
+after its last word, so the next stripe's first word follows the last one without a gap.
+The request uses the same index as ``stripe_done``, so it is made in every cycle of that
+group but the one of the last word, whose ``stripe_done`` names the current stripe. A
+granted stripe stays granted, since the next block's passes wait for the drain's
+``stripe_done``. A group whose ceil(c/4) + P words are no more than its c beats is then
+sent one beat a cycle, and a group with more words takes ceil(c/4) + P cycles. The second
+slot adds 960 flops to each engine.
+
+In test mode either reset pin clears the counters at once through ``counter_reset_n``.
+The merge's ``record_sent`` and ``skipped_sent`` flags, which hold a record's last beat for
+one edge before the counters add it, and the snapshot's counts in ``status_hold`` take
+that same reset, so that a reset that clears the counters also drops the record of the
+edge before and the snapshot of counts taken as it asserts. In functional use
+``counter_reset_n`` is the synchronized AHB reset, which cleared the snapshot already,
+and the flags are 0 one edge after a core reset, since ``cf_valid`` is 0 from the reset on.
+The snapshot's CORE_DOWN bit (``status_shown``) keeps the AHB reset alone.
+``u_config_valid_sync`` takes the core reset, which clears ``config_valid`` too, so that
+after a power-up in test mode whose reset no ``core_clk`` edge sees, the snapshot shows
+CORE_DOWN = 1 until the core has fetched CONTROL. The AHB reset leaves it, so that it
+keeps the core's state across that reset.
 
 Verification of the derivative
 ------------------------------
@@ -1420,41 +1462,53 @@ whose drain credit count stands behind a branch gate that closes one or eight cy
 after the block's last beat. It reads the drain's credit count by name, so it runs on the
 RTL alone.
 
-Three benches cover the changes of release 1.3. Each runs on the derivative's copy, where
-it must pass, and on release 1.1.1's sources, where it must fail for the fault that the
-change removes. Each is run by ``make -C tests/NAME all``.
+Three benches cover the changes of releases 1.3 and 1.4. Each runs on the derivative's
+copy, where it must pass, and on the sources of the release before the mend, where it must
+fail for the fault that the mend removes. Each is run by ``make -C tests/NAME all``.
 ``tests/cases/gen_drain_reset_cases.py`` writes their cases, and its ``--check``
 regenerates and compares them.
 
 =================== ==================================================== ============================
-bench               what it checks                                       release 1.1.1
+bench               what it checks                                       release before the mend
 =================== ==================================================== ============================
-``drain_rate``      a one-word 64x64 and a 64x16 record without passes,  1,024 beats in 1,533 cycles
-                    and a 64x64 record of 8 planes held behind
-                    ``cf_ready`` low until decoded, leave within 1,030
-                    and 262 cycles from their first beats; every beat is
-                    checked, and two records of 12 planes are measured,
-                    not judged
+``drain_rate``      a one-word 64x64 and a 64x16 record without passes   release 1.3: 1,024 beats of
+                    leave within 1,030 and 262 cycles from their first   12 planes in 1,271 cycles;
+                    beats; held behind ``cf_ready`` low until decoded,   release 1.1.1: 1,024 beats
+                    64x64 records of 8, 9 and 12 planes and a 32x32 one  without passes in 1,533
+                    of 12 leave within their beats and 6 cycles, a 4x64
+                    record of 2 planes within 70 cycles, and a
+                    one-column record of 6 planes and a 24-column one
+                    of 10 within the bank store's read bound and 6
+                    cycles; every beat is checked
 ``short_reset``     a 5 ns core reset while a lane of ``u_engine0`` has  four read checks fire
                     a bank read in flight, and in test mode a pulse
                     within a cycle and resets of one and two cycles
                     while the engines decode, fire no assertion, and
                     every beat after them is right
-``counter_clear``   no bit of SKIPPED or BLOCKS changes off a rising     bits change 7.2 ns after an
-                    ``core_clk`` edge when ``core_rst_n`` falls 0.2 to   edge, and the planted skew
-                    0.45 ns before one while records leave, and every    tears BLOCKS
-                    read shows the count before the reset or 0; with the
-                    snapshot's low bytes planted 0.5 ns late, no read is
-                    torn on the derivative
+``counter_clear``   no bit of SKIPPED or BLOCKS changes off a rising     release 1.1.1: bits change
+                    ``core_clk`` edge when ``core_rst_n`` falls 0.2 to   7.2 ns after an edge, and
+                    0.45 ns before one while records leave, and every    the planted skew tears
+                    read shows the count before the reset or 0; with the BLOCKS; release 1.3: STATUS
+                    snapshot's low bytes planted 0.5 ns late, no read is reads X after the test-mode
+                    torn on the derivative; in test mode, STATUS is      power-up, 20 pulses leave a
+                    known and shows CORE_DOWN until ``cs_ready`` rises   count, and the planted skew
+                    after a power-up that no ``core_clk`` edge sees, and tears BLOCKS in test mode
+                    SKIPPED and BLOCKS read 0 after a reset pin pulse
+                    between the edge that takes a record's last beat and
+                    the next edge, the same with the planted skew
 =================== ==================================================== ============================
 
 A zero-delay simulation cannot show a torn snapshot of the counters, because it samples
 every bit at one instant. ``counter_clear`` therefore checks the cause, a counter that
 changes between edges, and its planted skew of the snapshot's low bytes shows the torn
-read on release 1.1.1. ``make -C tests/counter_clear testmode`` runs the bench in test
-mode, with a pulse on each reset pin right after a record's last beat is taken and a
-power-up pulse that no ``core_clk`` edge sees. Release 1.3 fails it (*Design review*,
-"Release 1.3 review", R3 and R6), so it stays out of ``all`` and of CI as a listed miss.
+read on release 1.1.1. Its test-mode run (``+test_mode``) powers up with both resets low,
+releases ``hresetn`` on the first ``hclk`` edge and ``core_rst_n`` 0.3 ns later, before the
+first ``core_clk`` edge, and reads STATUS in every ``hclk`` cycle. It then pulses
+``core_rst_n`` 0.2, 0.9 or 1.7 ns after the edge that takes a record's last beat for 0.5,
+2.0 or 3.5 ns, and ``hresetn`` from between that edge and the next ``hclk`` edge up to it,
+for a skipped one-word record and a good 4x4 record, and reads the counters 12 ``hclk``
+cycles after ``cs_ready`` has risen again. Release 1.3 fails it (*Design review*, "Release
+1.3 review", R3 and R6).
 
 ``make lp-lane-rate`` runs the raw lane rate test on the patched copy. The branch gates
 cost the lanes no column.
@@ -1501,30 +1555,32 @@ Mutant survivors of the derivative
 ----------------------------------
 
 Sign-off draws the mutants of both new levels from the patched copy in ``build/lp/src``,
-30 over all modules and 20 in control logic at each level. In the sign-off runs in
-``build/signoff/t1_engine_lp`` and ``build/signoff/hinterland_t1_lp``, 4 of 30 and 5 of 20
-survived at the engine and 3 of 30 and 1 of 20 at the top. None of them can be seen as a
-beat, so no case was added for them. Most are released survivors under another number,
-with the same change on a line that the patch left as it was, so their reasons carry
-over. Engine mutants 12, 20 and 95 act on registers that the patch added or gave an
-enable, and top mutant 23 on the counters' reset, which release 1.3 takes through a
-synchronizer of its own. Release 1.2's draw held a mutant of engine 3's reset
-synchronizer there instead (top mutant 21), which release 1.3's draw leaves out.
+30 over all modules and 20 in control logic at each level. In release 1.4's sign-off runs
+in ``build/signoff/t1_engine_lp`` and ``build/signoff/hinterland_t1_lp``, 4 of 30 and 4 of
+20 survived at the engine and 3 of 30 and 1 of 20 at the top. None of them can be seen as a
+beat. Most are released survivors under another number, with the same change on a line
+that the patch left as it was, so their reasons carry over. Engine mutants 12, 20 and 95
+act on registers that release 1.2's patch added or gave an enable, and top mutant 23 on
+the counters' reset, which release 1.3 takes through a synchronizer of its own. Top
+mutant 108 acts on release 1.4's drain and changes only cycles, which the drain rate
+bench catches, and the locked bench, which judges no drain rate, does not. Release 1.3's
+draw held a mutant of its drain's ``group_waiting`` (engine mutant 97), which release 1.4
+no longer has, and release 1.2's one of engine 3's reset synchronizer (top mutant 21).
+The engine mutants 100, 102 and 108 below are release 1.3's 101, 103 and 109, on the same
+lines, and the runs below were made on release 1.3's copy under those numbers.
 
-The reasons of engine mutant 97 and top mutant 27 are proved on the derivative's copy.
-``python3 tests/proofs/prove.py --rtl build/lp/src/rtl --lines tests/proofs/lines_lp.toml
---out DIR drain_group_waiting mq_crossing_skip`` runs the two proofs of ``make
-prove-survivors`` with the same changes, which stand two lines lower in release 1.3's
-drain. On release 1.3's copy the drain was proved by 1-induction in 16 s and the MQ lane,
-with the derivative's enables, by 2-induction in 144 s, and each fault gave its
-counterexample.
+The reason of top mutant 28 is proved on the derivative's copy. ``python3
+tests/proofs/prove.py --rtl build/lp/src/rtl --out DIR mq_crossing_skip`` runs that proof
+of ``make prove-survivors`` with the same change. On release 1.3's copy the MQ lane, with
+the derivative's enables, was proved by 2-induction in 144 s, and the fault gave its
+counterexample. Release 1.3's engine mutant 97 was proved the same way on its drain.
 
 The raw lane mutants were applied by hand to copies of the patched sources, which are not
 kept, and run in the raw lane's unit bench with a trace of every lane output in the cycles
 where it is valid (write data only under its mask). Each ran with case seeds 1 to 3 (engine
 mutant 103 with seeds 1 and 2), with 30% stalls and without. The bench's sequencer changes
 the summaries of a granted stripe only by the lane's own reports, as the engine does. With
-engine mutants 12, 20, 95 and 101 and top mutant 108 the bench passed and every trace
+engine mutants 12, 20, 95 and 101 and top mutant 108 of that draw (released top mutant 107) the bench passed and every trace
 matched the unmutated lane's in every cycle. Counters against a copy of the original
 register showed each mutant at work (with mutant 20 or 95, ``stripe_summary`` differed in
 18,111 to 26,730 ``COLUMNS`` cycles of each run that counted it, but never in the bit that
@@ -1535,12 +1591,12 @@ them (seed 1). Every wrong bit is a refined flag, and with stalls some writes of
 flags are dropped, which moves the lane's later bank requests. With engine mutant 109 the
 MQ lane's unit bench (``lane_quick``, ``lane_full`` and ``lane_nostall``) passed with the
 same trace, but the mutated load never happened there. That reason therefore rests on
-reading, as do those of engine mutants 5 and 13 and top mutants 9 and 21.
+reading, as do those of engine mutants 6 and 13 and top mutants 11 and 23.
 
 ====== ====== =================================================== ====================================================
 level  mutant change                                              why the bench does not catch it
 ====== ====== =================================================== ====================================================
-engine 5      sequencer ``slot_release`` loses its reset          cannot be seen: as released engine mutant 4
+engine 6      sequencer ``slot_release`` loses its reset          cannot be seen: as released engine mutant 4
               (released engine 4)
 engine 12     raw lane 0's branch gate takes 1 in place of        cannot be seen: ``busy`` is low exactly in ``IDLE``,
               ``busy``, so it never closes                        where every register behind the gate has its enable
@@ -1563,10 +1619,7 @@ engine 95     raw lane 0 copies the summaries in every state but  cannot be seen
                                                                   a stripe in the summaries at least a cycle before
                                                                   the sequencer grants that stripe to the next pass,
                                                                   so the reason of mutant 20 holds
-engine 97     the drain sets ``group_waiting`` at every granted   cannot be seen, proved: as released engine mutant
-              plane-word read (release 1.1 draw's engine 95)      95 of the release 1.1 draw; the drain is release
-                                                                  1.1.1's
-engine 101    raw lane 0's ``STRIPE_END && writes_idle`` stuck    cannot be seen: a group enters ``new_groups`` at the
+engine 100    raw lane 0's ``STRIPE_END && writes_idle`` stuck    cannot be seen: a group enters ``new_groups`` at the
               at 1, on released engine mutant 98's line; in       edge after its column and the summaries at the next
               every cycle without a new sample it clears          edge, and is cleared no earlier; the groups passed
               ``new_groups`` and takes it as                      to ``new_groups_above`` are the lane's own, already
@@ -1574,18 +1627,18 @@ engine 101    raw lane 0's ``STRIPE_END && writes_idle`` stuck    cannot be seen
                                                                   above are in the summaries before the lane leaves
                                                                   that stripe's ``STRIPE_END`` (released top mutant
                                                                   107)
-engine 103    raw lane 1 loads ``flag_pending_data`` at a word's  cannot be seen as a beat: the word then holds other
+engine 102    raw lane 1 loads ``flag_pending_data`` at a word's  cannot be seen as a beat: the word then holds other
               last column in every cycle of its pass but          refined flags, the only bits that raw lane 1
               ``STRIPE_WAIT``, not only on a column (released     writes, which no pass reads after a raw pass
               engine 100)                                         (released engine mutant 100); a write of them that
                                                                   is not yet loaded can be dropped or made, which
                                                                   moves only cycles
-engine 109    MQ lane's ``load_single`` leaves out ``run_kind``,  cannot be seen: as released engine mutant 104; the
+engine 108    MQ lane's ``load_single`` leaves out ``run_kind``,  cannot be seen: as released engine mutant 104; the
               so it can load RR between stripes and passes        window reset before a stripe's first step clears
                                                                   both valid flags, so the window and the plan, which
                                                                   the derivative forms again on the load, are loaded
                                                                   again before that step
-top    10     engine 3's segment store arbiter: ``last_lane[1]``  cannot be seen as a beat: as released top mutant 9
+top    11     engine 3's segment store arbiter: ``last_lane[1]``  cannot be seen as a beat: as released top mutant 9
               stuck at 1 keeps a fixed order instead of round
               robin (released top 9)
 top    23     ``u_count_reset_sync`` stuck in its test-mode       cannot be seen: in functional use that signal feeds
@@ -1595,11 +1648,13 @@ top    23     ``u_count_reset_sync`` stuck in its test-mode       cannot be seen
                                                                   release (``cs_ready`` rises 12 cycles later at the
                                                                   earliest); an AHB reset clears them through
                                                                   ``host_reset_n``, which the mutant leaves alone
-top    27     engine 3's MQ lane takes group 0 as open when it    cannot be seen, proved: as released top mutant 28
+top    28     engine 3's MQ lane takes group 0 as open when it    cannot be seen, proved: as released top mutant 28
               decides a jump (released top 28)
-top    108    engine 1's raw lane 0 takes ``new_groups`` as       cannot be seen: as released top mutant 107, whose
-              ``new_groups_above`` in every cycle but the         proof reads release 1.1's raw lane
-              stripe's end (released top 107)
+top    108    engine 1's drain asks the next stripe's gate only   cannot be seen as a beat: a stripe whose last group
+              in plane-word cycles, not while it reads flag       has one plane word then waits a cycle in
+              words                                               ``FRONT_GATE``, which moves only cycles; the drain
+                                                                  rate bench catches it (the 2x64 record of one
+                                                                  plane takes 40 cycles against its limit of 38)
 ====== ====== =================================================== ====================================================
 
 Release 1.3's figures come from ``make signoff`` run 43, in which both new levels passed

@@ -47,22 +47,22 @@ hinterland_t1_eco2,setup_slack_ns,0.243476
 hinterland_t1_eco2,synth_cells,6233
 hinterland_t1_eco2,timed_endpoints,12834
 hinterland_t1_eco2,wire_length_um,1.97106e+06
-hinterland_t1_lp,bench_coefficients_per_cycle,1.0577
-hinterland_t1_lp,bench_small_block_coefficients_per_cycle,0.8496
-hinterland_t1_lp,cell_area_um2,365966
+hinterland_t1_lp,bench_coefficients_per_cycle,1.0578
+hinterland_t1_lp,bench_small_block_coefficients_per_cycle,0.8523
+hinterland_t1_lp,cell_area_um2,355178
 hinterland_t1_lp,core_area_um2,1.0244e+07
 hinterland_t1_lp,die_area_um2,1.04234e+07
 hinterland_t1_lp,excepted_endpoints,368
 hinterland_t1_lp,exceptions,17
-hinterland_t1_lp,hold_slack_ns,0.054313
+hinterland_t1_lp,hold_slack_ns,0.070671
 hinterland_t1_lp,max_delays_ns,14
 hinterland_t1_lp,multicycles,12
 hinterland_t1_lp,period_ns,7.407
-hinterland_t1_lp,power_mw,72.7445
-hinterland_t1_lp,setup_slack_ns,0.101685
-hinterland_t1_lp,synth_cells,7660
-hinterland_t1_lp,timed_endpoints,15546
-hinterland_t1_lp,wire_length_um,2.15486e+06
+hinterland_t1_lp,power_mw,74.8122
+hinterland_t1_lp,setup_slack_ns,0.398376
+hinterland_t1_lp,synth_cells,7677
+hinterland_t1_lp,timed_endpoints,15550
+hinterland_t1_lp,wire_length_um,2.07471e+06
 t1_engine,bench_coefficients_per_cycle,1.0499
 t1_engine,bench_small_block_coefficients_per_cycle,0.8383
 t1_engine,cell_area_um2,980830
@@ -111,19 +111,19 @@ t1_engine_eco2,setup_slack_ns,0.125896
 t1_engine_eco2,synth_cells,34260
 t1_engine_eco2,timed_endpoints,53075
 t1_engine_eco2,wire_length_um,3.69662e+06
-t1_engine_lp,bench_coefficients_per_cycle,1.0577
-t1_engine_lp,bench_small_block_coefficients_per_cycle,0.8496
-t1_engine_lp,cell_area_um2,935766
+t1_engine_lp,bench_coefficients_per_cycle,1.0578
+t1_engine_lp,bench_small_block_coefficients_per_cycle,0.8523
+t1_engine_lp,cell_area_um2,1.02518e+06
 t1_engine_lp,core_area_um2,2.22859e+06
 t1_engine_lp,die_area_um2,2.26591e+06
 t1_engine_lp,excepted_endpoints,16
 t1_engine_lp,exceptions,8
-t1_engine_lp,hold_slack_ns,0.079434
+t1_engine_lp,hold_slack_ns,0.080907
 t1_engine_lp,max_delays_ns,7.4
 t1_engine_lp,multicycles,9
 t1_engine_lp,period_ns,7.407
-t1_engine_lp,power_mw,16.1841
-t1_engine_lp,setup_slack_ns,0.37994
-t1_engine_lp,synth_cells,32743
-t1_engine_lp,timed_endpoints,49332
-t1_engine_lp,wire_length_um,3.91076e+06
+t1_engine_lp,power_mw,16.6969
+t1_engine_lp,setup_slack_ns,0.159264
+t1_engine_lp,synth_cells,36094
+t1_engine_lp,timed_endpoints,54173
+t1_engine_lp,wire_length_um,4.27456e+06
