@@ -123,18 +123,18 @@ leakage, included above      0.014 mW           0.004 mW           0.060 mW
 
 The clock network takes about half of the engine's power, and the SRAMs about a tenth.
 
-The low-power pair of release 1.3 has the same function, pins and outline at about half
-the power (run 43, the same check on ``t1_engine_lp`` and ``hinterland_t1_lp``):
+The low-power pair of release 1.4 has the same function, pins and outline at about half
+the power (run 44, the same check on ``t1_engine_lp`` and ``hinterland_t1_lp``):
 
 ============================ ================== ================== ==================
 group                        engine             top's own logic    whole block
 ============================ ================== ================== ==================
-clock network                5.69 mW            4.59 mW            27.33 mW
-registers                    5.74 mW            2.98 mW            25.95 mW
-SRAMs                        3.09 mW                               12.36 mW
-other logic                  1.67 mW            0.44 mW            7.10 mW
-total                        16.18 mW           8.01 mW            72.74 mW
-leakage, included above      0.013 mW           0.005 mW           0.057 mW
+clock network                6.03 mW            4.65 mW            28.76 mW
+registers                    5.81 mW            2.97 mW            26.20 mW
+SRAMs                        3.09 mW                               12.37 mW
+other logic                  1.77 mW            0.41 mW            7.48 mW
+total                        16.70 mW           8.02 mW            74.81 mW
+leakage, included above      0.014 mW           0.005 mW           0.060 mW
 ============================ ================== ================== ==================
 
 The engine saves 9.78 mW in its clock network and 5.34 mW in its registers. Synthesis
@@ -142,10 +142,11 @@ gives each enable group one clock gate, the clock tree's leaves are smaller, and
 clocks the SRAM read-data registers, the registers that load on events and the raw
 lanes only when they load (*Specification*, "Low-power derivative"). The top's own
 logic keeps release 1.1.1's clock tree leaves, and its beat buffers of six places
-(*Specification*, "Release 1.3") add 656 flops and eight clock gates, so it draws 0.20 mW
-more than release 1.1.1's. The run record *Low-power derivative layouts* splits release
-1.2's levels by clock group, and *Run 42: release 1.3, the low-power pair laid out again*
-gives release 1.3's changes.
+(*Specification*, "Release 1.3") add 656 flops and eight clock gates, so it draws 0.21 mW
+more than release 1.1.1's. The drain's second receive slot of release 1.4 adds about 960
+flops to each engine and 0.52 mW to its power over release 1.3's 16.18 mW. The run record
+*Low-power derivative layouts* splits release 1.2's levels by clock group, and the run
+records *Run 42* and *Run 44* give the changes of releases 1.3 and 1.4.
 
 Clocks
 ======
@@ -489,6 +490,8 @@ release  levels                                run      commit  result
 1.3      the low-power pair laid out again     run 43   99dd68a eight levels ``SIGNOFF PASS``,
                                                                 69 passed, 0 failed
          with three faults mended
+1.4      the low-power pair laid out again     run 45   05d9c13 RUN45RESULT
+         with three more faults mended
 ======== ===================================== ======== ======= ======================================
 
 Release 1.0 hands over the frozen levels and the kit-update ECO levels ``t1_engine_eco``
@@ -546,6 +549,17 @@ block 72.74 mW. The engine's shift mode now leaves ``scan_en`` free at every eng
 so its sign-off times the change of ``scan_en`` (*Port budgets*). Release 1.2 stands at
 commit c9ee302, and its layouts are no longer built.
 
+Release 1.4 mends three faults of release 1.3 (*Specification*, "Release 1.4"). Once
+decoded, every group whose bank words are no more than its beats leaves one beat a cycle,
+which covers 16 columns up to 12 planes, and a group with more words leaves at the bank
+store's read rate. In test mode a reset between two edges leaves no count behind, and
+after a power-up whose reset no ``core_clk`` edge sees, STATUS shows CORE_DOWN until the
+core has fetched CONTROL. The mend is a second patch, ``lp/lp_mend.patch``, and both
+low-power levels were laid out again from it, without an ECO (run record *Run 44*). Over
+the workload the engine draws 16.70 mW and the block 74.81 mW. The low-power top now
+repairs its ``core_clk`` inputs with 0.15 ns more hold and aims its repairs at 0.5 ns of
+setup. Release 1.3 stands at commit 99dd68a, and its layouts are no longer built.
+
 .. figure:: images/t1_engine_eco2.png
    :width: 420
    :alt: routed t1_engine after the functional ECO, the SRAM column on the west side
@@ -600,7 +614,7 @@ Known limits
   Over the workload they take 0.4862 columns a busy cycle, and 42% of their busy cycles
   wait for a stripe that an earlier pass still holds (*Specification*, "Raw lane rate").
   The MQ lane sets the pace, so the throughput goal is met, but blocks of 64x8 samples or
-  fewer reach 0.8383 coefficients a cycle.
+  fewer reach 0.8523 coefficients a cycle on release 1.4 (run 44).
 * Engine mutants 4, 12, 98, 100, 104, 107 and 110 and top mutants 9, 21, 28 and 107
   survive. The specification's section *Verification* gives the reason for each. Mutant
   110 can change a beat, but no case reaches it. The release 1.1 levels draw the same
@@ -625,11 +639,15 @@ Known limits
 * ``make power-estimate`` estimates wires from placement. On release 1.1.1's engine it
   read the clock nets about 19% high and the other nets about 20% low, which cancel in
   the total (within 0.5% of sign-off there, and 0.2% on the low-power engine).
-* The low-power top's own logic draws 8.01 mW against release 1.1.1's 7.81 mW. Release
+* The low-power top's own logic draws 8.02 mW against release 1.1.1's 7.81 mW. Release
   1.2's top saved 0.61 mW, short of the plan's 1 mW, since its gates were already one to
   an enable and its clock leaves stay as released for the port skew bound, and the
   six-place beat buffers of release 1.3 add 0.81 mW. Its routed repair margin of 0.45 ns
-  was set from one path.
+  was set from one path, its input hold margin of 0.15 ns from one input, and its
+  repairs' setup margin of 0.5 ns from the dispatch paths of one layout (run record *Run
+  44*). The top's layout moves by tenths of a nanosecond at those paths with the engine's
+  views alone: with the same top and another engine, one layout read +0.312 ns and the
+  next -0.481 ns before that margin.
 * A decoded group whose words outnumber its beats, in a record of one column or of a few
   columns with many planes, leaves at the bank store's read rate of one word a cycle, so
   such a record takes about the sum of max(c, ceil(c/4) + P) cycles over its groups

@@ -146,7 +146,7 @@ record already in an engine keeps its engine when ENGINE_EN changes.
 **STATUS.** CORE_DOWN is 1 while the core is in reset and after it, until the core has
 fetched CONTROL. It follows a core reset within 6 ``hclk`` and 5 ``core_clk`` cycles
 (8 ``hclk`` cycles at 135 and 50 MHz). CORE_DOWN reads 0 only once ``cs_ready`` is high
-again. CONFIG_BUSY is 1 from the cycle after the data phase of a CONTROL write, or after
+again, also in test mode after a power-up whose reset no ``core_clk`` edge sees. CONFIG_BUSY is 1 from the cycle after the data phase of a CONTROL write, or after
 ``hresetn``, until the core holds that value, so a STATUS read directly behind the write
 reads 1. During a core reset CONFIG_BUSY falls when the transfer ends, and the core takes
 the value in its fetch before ``cs_ready`` rises.

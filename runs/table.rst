@@ -183,9 +183,12 @@ Low-power levels
 ----------------
 
 The low-power pair is laid out with ``make lp-engine`` and ``make lp-top`` on the derived
-kit (run records *Low-power derivative layouts* and *Run 42: release 1.3, the low-power
-pair laid out again*). Each row gives sign-off's setup slack at the slow corner and hold
-slack at the fast corner, unless it names the flow's routed timing. In run 42 the
+kit (run records *Low-power derivative layouts*, *Run 42: release 1.3, the low-power
+pair laid out again* and *Run 44: release 1.4, the low-power pair laid out again*). Each
+row gives sign-off's setup slack at the slow corner and hold slack at the fast corner,
+unless it names the flow's routed timing. In run 44 the engine's global route ended 5,461
+tracks over the adjusted capacity on 3,098 edges and the top's 470 on 351, none short of
+tracks, and detailed routing left no violation at either level. In run 42 the
 engine's global route ended 2,751 tracks over the adjusted capacity on 1,164 edges, 43 of
 them short of tracks (the frozen engine of the same build: 2,281 on 1,043, 116 short),
 and the top's 635 over on 544 edges, none short. Detailed routing left no violation at
@@ -202,4 +205,16 @@ run  stage reached                        engine            top               re
                                           +0.079 ns         +0.054 ns
 43   make signoff on a fresh clone,       +0.380 ns,        +0.102 ns,        make_signoff_43
      release 1.3, all eight levels PASS   +0.079 ns         +0.054 ns
+44   release 1.4, two slots, sign-off     +0.448 ns,        +0.312 ns,        release_1_4
+     (engine whole, top slack check)      +0.079 ns         +0.073 ns
+44   release 1.4, earlier hand-off, the   -0.013 ns,                          release_1_4
+     flow's routed timing                 +0.068 ns
+44   release 1.4, read data into the      -0.052 ns,                          release_1_4
+     emission, the flow's routed timing   +0.060 ns
+44   release 1.4, second top, the flow's                    -0.481 ns,        release_1_4
+     routed timing                                          +0.055 ns
+44   release 1.4, recording sign-offs     +0.159 ns,        +0.398 ns,        release_1_4
+                                          +0.081 ns         +0.071 ns
+45   make signoff on a fresh clone,       RUN45ENGINE       RUN45TOP          make_signoff_45
+     release 1.4, all eight levels
 ==== ==================================== ================= ================= ==================
