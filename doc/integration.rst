@@ -225,8 +225,8 @@ every scan enable and clock gate. The top's sign-off holds ``scan_en`` at 1 in t
 mode, because it bounds every path between the two clocks to 7.4 ns at most, and
 ``scan_en`` arrives on both 10 ns late. At the top the change is timed by flat timing
 instead, in its enable mode: the shift mode with ``scan_en`` free, each path from it
-bounded to the shift period. In run 43 the low-power block's worst ``scan_en`` paths had
-+9.637 ns of setup slack at the slow corner and +0.228 ns of hold slack, and the engine's
+bounded to the shift period. In run 45 the low-power block's worst ``scan_en`` paths had
++14.838 ns of setup slack at the slow corner and +0.198 ns of hold slack, and the engine's
 sign-off timed them inside each engine. ``core_rst_n`` is asynchronous. Its arrival counts
 from the ``core_clk`` edge at the pin, and the block holds its wire to the reset
 synchronizers within 7.4 ns. Inside the block, each engine keeps 0.8 ns of that bound
@@ -490,7 +490,8 @@ release  levels                                run      commit  result
 1.3      the low-power pair laid out again     run 43   99dd68a eight levels ``SIGNOFF PASS``,
                                                                 69 passed, 0 failed
          with three faults mended
-1.4      the low-power pair laid out again     run 45   05d9c13 RUN45RESULT
+1.4      the low-power pair laid out again     run 45   05d9c13 eight levels ``SIGNOFF PASS``,
+                                                                69 passed, 0 failed
          with three more faults mended
 ======== ===================================== ======== ======= ======================================
 

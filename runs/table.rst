@@ -215,6 +215,6 @@ run  stage reached                        engine            top               re
      routed timing                                          +0.055 ns
 44   release 1.4, recording sign-offs     +0.159 ns,        +0.398 ns,        release_1_4
                                           +0.081 ns         +0.071 ns
-45   make signoff on a fresh clone,       RUN45ENGINE       RUN45TOP          make_signoff_45
-     release 1.4, all eight levels
+45   make signoff on a fresh clone,       +0.159 ns,        +0.398 ns,        make_signoff_45
+     release 1.4, all eight levels PASS   +0.081 ns         +0.071 ns
 ==== ==================================== ================= ================= ==================
