@@ -6,13 +6,16 @@
 # Release 1.1.1's sources are the frozen RTL with the functional ECO's patch.
 # The low-power release's changes are patches on a copy of those, so the released
 # levels keep building from rtl/ and build/eco2/src: lp/lp.patch gives release 1.3,
-# and lp/lp_mend.patch, applied after it, gives release 1.4, which the two
-# low-power levels build. Release 1.3's copy stands beside it for the benches
-# that must fail on it.
+# lp/lp_mend.patch, applied after it, gives release 1.4, and lp/lp_copy_mend.patch,
+# applied after both, gives release 1.5, which the two low-power levels build.
+# The copies of releases 1.3 and 1.4 stand beside it for the benches that must
+# fail on them.
 LP_SRC := build/lp/src
 LP13_SRC := build/lp13/src
+LP14_SRC := build/lp14/src
 LP_PATCH := lp/lp.patch
 LP_MEND_PATCH := lp/lp_mend.patch
+LP_COPY_PATCH := lp/lp_copy_mend.patch
 
 # Copy and patch: folder, patches
 define lp_copy
@@ -27,17 +30,22 @@ define lp_copy
 	@touch $(1)/patched
 endef
 
-build/lp/src.inputs: $(ECO2_PATCH) $(LP_PATCH) $(LP_MEND_PATCH) $(ECO2_SOURCES) $(wildcard tools/*) design.json FORCE
+build/lp/src.inputs: $(ECO2_PATCH) $(LP_PATCH) $(LP_MEND_PATCH) $(LP_COPY_PATCH) $(ECO2_SOURCES) $(wildcard tools/*) design.json FORCE
 	$(call stamp,patch)
 $(LP_SRC)/patched: build/lp/src.inputs
-	$(call lp_copy,$(LP_SRC),$(LP_PATCH) $(LP_MEND_PATCH))
+	$(call lp_copy,$(LP_SRC),$(LP_PATCH) $(LP_MEND_PATCH) $(LP_COPY_PATCH))
+
+build/lp14/src.inputs: $(ECO2_PATCH) $(LP_PATCH) $(LP_MEND_PATCH) $(ECO2_SOURCES) $(wildcard tools/*) design.json FORCE
+	$(call stamp,patch)
+$(LP14_SRC)/patched: build/lp14/src.inputs
+	$(call lp_copy,$(LP14_SRC),$(LP_PATCH) $(LP_MEND_PATCH))
 
 build/lp13/src.inputs: $(ECO2_PATCH) $(LP_PATCH) $(ECO2_SOURCES) $(wildcard tools/*) design.json FORCE
 	$(call stamp,patch)
 $(LP13_SRC)/patched: build/lp13/src.inputs
 	$(call lp_copy,$(LP13_SRC),$(LP_PATCH))
 
-lp-src: $(LP_SRC)/patched $(LP13_SRC)/patched
+lp-src: $(LP_SRC)/patched $(LP13_SRC)/patched $(LP14_SRC)/patched
 
 # Raw lane rate on the patched copy
 # The copy holds the make includes and the top's design description, so the
