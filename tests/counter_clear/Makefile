@@ -17,11 +17,13 @@ MODELS := $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_VERILOG)/sg13
   $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v
 
-# Mended sources, release 1.1.1's, whose counters clear at the reset's own time, and
-# release 1.3's, whose counters miss a record that leaves just before a test-mode reset
+# Mended sources, release 1.1.1's, whose counters clear at the reset's own time,
+# release 1.3's, whose counters miss a record that leaves just before a test-mode reset,
+# and release 1.4's, whose AHB copies of the counts are not cleared by a test-mode core reset
 LP_SOURCE ?= $(ROOT)/build/lp/src
 BEFORE_SOURCE ?= $(ROOT)/build/eco2/src
 LP13_SOURCE ?= $(ROOT)/build/lp13/src
+LP14_SOURCE ?= $(ROOT)/build/lp14/src
 
 # Files of the low-power top, with their source root swapped for the one given
 design_files = $(shell cd $(ROOT) && $(PYTHON) -c 'import json; print(" ".join(f.replace("build/lp/src", "$(1)", 1) for f in json.load(open("designs/hinterland_t1_lp.json"))["files"]))')
@@ -33,8 +35,17 @@ EXPECTED_FAILURE := ^counter_clear: FAIL: counter bits change at .* after the ri
 # Lag of the planted snapshot skew, longer than the reset's lead on the edge
 LAG ?= 0.5
 
+# Skew planted on each side of the crossing
+SKEW_core := the snapshot's low bytes
+SKEW_ahb := the AHB copies' low bytes
+
 # A read that shows a torn snapshot fails the bench with this line
-TORN_FAILURE := ^ERROR: .*counter clear: BLOCKS reads [0-9a-f]+ .* after core_rst_n fell, count before the reset
+TORN_READ := BLOCKS reads [0-9a-f]+ .* after core_rst_n fell, count before the reset
+TORN_FAILURE := ^ERROR: .*counter clear: $(TORN_READ)
+
+# At a reset aligned to an hclk edge, a torn copy on the AHB side fails it with this one
+TORN_COPY := reset [0-9]+: the hclk edge at [0-9.]+ ns, [0-9.]+ ns after core_rst_n fell, copies [a-z_]+ [0-9a-f]+, neither 0
+TAKE_FAILURE := ^ERROR: .*counter clear: ($(TORN_READ)|$(TORN_COPY))
 
 # In test mode release 1.3 shows X in STATUS after power-up, and counts a record whose
 # last beat is taken just before a reset pulse. Its run must fail on both.
@@ -43,9 +54,9 @@ PULSE_FAILURE := test mode, [^:]*: BLOCKS [0-9a-f]+ and SKIPPED [0-9a-f]+ .*expe
 TESTMODE_FAILURE := ^counter_clear: FAIL: ($(POWER_UP_FAILURE)|$(PULSE_FAILURE))
 
 .PHONY: all lp before torn torn-lp torn-before testmode testmode-before torn-testmode torn-testmode-lp \
-  torn-testmode-before clean
+  torn-testmode-before torn-take torn-take-lp torn-take-before clean
 
-all: lp before torn testmode testmode-before torn-testmode
+all: lp before torn testmode testmode-before torn-testmode torn-take
 
 # Fail at once on a missing input, since a run without it proves nothing
 define need
@@ -81,12 +92,13 @@ define expect_pass
 	else echo "FAIL: $(NAME) $(1) on $(2), see $(BUILD)/$(1)/sim.log"; exit 1; fi
 endef
 
-# Run the bench with the snapshot's low bytes taken late: run name, source root, extra options
+# Run the bench with the low bytes of one side's load taken late: run name, source root,
+# extra options, side (core, the default, or ahb)
 define simulate_torn
 	@rm -rf $(BUILD)/$(1) && mkdir -p $(BUILD)/$(1)
 	@cd $(ROOT) && $(PYTHON) $(HERE)/plant_torn_snapshot.py designs/hinterland_t1_lp.json $(2) $(BUILD)/$(1)/rtl \
-	  --lag $(LAG) --list $(BUILD)/$(1)/files.f
-	$(call run,$(1),$(2) with the snapshot's low bytes $(LAG) ns late,$(BUILD)/$(1)/files.f,$(3))
+	  --lag $(LAG) --side $(or $(4),core) --list $(BUILD)/$(1)/files.f
+	$(call run,$(1),$(2) with $(SKEW_$(or $(4),core)) $(LAG) ns late,$(BUILD)/$(1)/files.f,$(3))
 endef
 
 lp:
@@ -152,6 +164,28 @@ torn-testmode-before:
 	@if [ "$$(cat $(BUILD)/torn_test_mode_before/status)" != 0 ] && grep -qE "$(TORN_FAILURE)" $(BUILD)/torn_test_mode_before/sim.log; then \
 	  echo "$(NAME): torn-testmode-before PASS, the torn read was caught: $$(grep -m1 -E "$(TORN_FAILURE)" $(BUILD)/torn_test_mode_before/sim.log)"; \
 	else echo "FAIL: $(NAME) torn-testmode-before on $(LP13_SOURCE) showed no torn read, see $(BUILD)/torn_test_mode_before/sim.log"; exit 1; fi
+
+# In test mode a core reset that falls just before an hclk edge copying a snapshot:
+# release 1.4 clears the snapshot at once but keeps the AHB copies, which take a torn
+# count at every one of the three leads, and the mended copies clear with the snapshot
+torn-take: torn-take-before torn-take-lp
+
+torn-take-lp:
+	$(call simulate_torn,torn_take_lp,$(LP_SOURCE),+test_mode +reset_while_counting +reset_at_take,ahb)
+	@if [ "$$(cat $(BUILD)/torn_take_lp/status)" = 0 ] && grep -q "^$(NAME): PASS" $(BUILD)/torn_take_lp/sim.log \
+	    && ! grep -q "^ERROR" $(BUILD)/torn_take_lp/sim.log; then \
+	  echo "$(NAME): torn-take-lp PASS, no torn copy or read"; \
+	else echo "FAIL: $(NAME) torn-take-lp on $(LP_SOURCE), see $(BUILD)/torn_take_lp/sim.log"; exit 1; fi
+
+torn-take-before:
+	$(call simulate_torn,torn_take_before,$(LP14_SOURCE),+test_mode +reset_while_counting +reset_at_take,ahb)
+	@log=$(BUILD)/torn_take_before/sim.log; \
+	resets=$$(grep -cE "^counter clear: reset [0-9]+: core_rst_n falls at" $$log); \
+	caught=$$(grep -oE "$(TAKE_FAILURE)" $$log | grep -oE "counter clear: reset [0-9]+:" | sort -u | wc -l); \
+	if [ "$$(cat $(BUILD)/torn_take_before/status)" != 0 ] && [ "$$resets" -gt 0 ] && [ "$$caught" = "$$resets" ]; then \
+	  echo "$(NAME): torn-take-before PASS, the torn value was caught: $$(grep -m1 -E "$(TAKE_FAILURE)" $$log)"; \
+	  echo "$(NAME): torn-take-before: $$caught of $$resets resets copied a torn count, $$(grep -cE "$(TORN_FAILURE)" $$log) torn BLOCKS reads"; \
+	else echo "FAIL: $(NAME) torn-take-before on $(LP14_SOURCE): $$caught of $$resets resets showed a torn copy or read, see $$log"; exit 1; fi
 
 clean:
 	rm -rf $(BUILD)

@@ -425,11 +425,56 @@ module tb_counter_clear;
     end
   endtask
 
+  // Judge the AHB side's copies of the counts after each hclk edge while core_rst_n is low
+  // A copy may show 0, its value before the edge or the snapshot at the fall, nothing else.
+  task automatic judge_copies(input string what, input logic [63:0] snapshot, input logic [31:0] records_before,
+                              input logic [31:0] skipped_before);
+    logic [31:0] copy [2];
+    logic [31:0] previous [2];
+    logic [31:0] allowed [2];
+    string names [2] = '{"record_count", "skipped_count"};
+    int edges = 0;
+    previous[0] = records_before;
+    previous[1] = skipped_before;
+    allowed[0] = snapshot[31:0];
+    allowed[1] = snapshot[63:32];
+    forever begin
+      @(posedge hclk);
+      if (core_rst_n !== 1'b0) begin
+        break;
+      end
+      #(1.0);
+      edges++;
+      copy[0] = dut.u_cfg_cdc.record_count;
+      copy[1] = dut.u_cfg_cdc.skipped_count;
+      if (edges == 1) begin
+        $display("counter clear: %s: the hclk edge at %.3f ns copies records %h and skipped %h", what,
+                 last_hclk_rise, copy[0], copy[1]);
+      end
+      for (int which = 0; which < 2; which++) begin
+        if (copy[which] !== 32'd0 && copy[which] !== previous[which] && copy[which] !== allowed[which]) begin
+          fail($sformatf("%s: the hclk edge at %.3f ns, %.3f ns after core_rst_n fell, copies %s %h, neither 0, its value before the edge %h nor the snapshot's count at the fall %h",
+                         what, last_hclk_rise, last_hclk_rise - fall_time, names[which], copy[which], previous[which],
+                         allowed[which]));
+        end
+        previous[which] = copy[which];
+      end
+    end
+    $display("counter clear: %s: record_count and skipped_count judged after %0d hclk edges while core_rst_n was low",
+             what, edges);
+  endtask
+
   // Send the case, and drop core_rst_n a given time before a rising edge at which a
   // record leaves and a snapshot is loaded, once BLOCKS has passed 0x103
+  // With +reset_at_take the fall comes before an hclk edge that copies a snapshot
+  // instead, one whose record count has bits set both above bit 7 and in bits 7:0, and
+  // the AHB side's copies are judged at that edge and every later one in the reset.
   task automatic reset_while_counting(input int run, input real lead_ns);
     int tries = 0;
     bit record_leaving;
+    bit at_take = $test$plusargs("reset_at_take");
+    logic [63:0] snapshot;
+    logic [31:0] copies_at_fall [2];
     phase = $sformatf("reset %0d", run);
     for (int record = 0; record < record_last_word.size(); record++) begin
       send_record(record);
@@ -444,25 +489,54 @@ module tb_counter_clear;
     join_none
     wait_records(32'h0000_0103);
 
-    // Find an edge that loads a snapshot while a record leaves
-    do begin
-      @(posedge core_clk);
-      #(CorePeriod - lead_ns);
-      record_leaving = dut.u_cfg_cdc.record_sent === 1'b1;
-      tries++;
-    end while (!(dut.u_cfg_cdc.status_send === 1'b1 && record_leaving) && tries < 400);
-    if (tries >= 400) begin
-      fail($sformatf("%s: no edge with a snapshot and a leaving record in 400 cycles", phase));
-      finish_bench();
+    // Find an hclk edge that copies a snapshot with both parts of its record count set
+    // The snapshot is judged lead_ns before the edge, where the fall clears it.
+    if (at_take) begin
+      do begin
+        @(posedge hclk);
+        #(2.0 * HclkHalfPeriod - lead_ns);
+        snapshot = dut.u_cfg_cdc.status_hold;
+        tries++;
+      end while (!(dut.u_cfg_cdc.status_take === 1'b1 && |snapshot[31:8] === 1'b1 && |snapshot[7:0] === 1'b1)
+                 && tries < 400);
+      if (tries >= 400) begin
+        fail($sformatf("%s: no hclk edge copying a snapshot with record count bits above and in 7:0 in 400 cycles",
+                       phase));
+        finish_bench();
+      end
+    end else begin
+
+      // Find an edge that loads a snapshot while a record leaves
+      do begin
+        @(posedge core_clk);
+        #(CorePeriod - lead_ns);
+        record_leaving = dut.u_cfg_cdc.record_sent === 1'b1;
+        tries++;
+      end while (!(dut.u_cfg_cdc.status_send === 1'b1 && record_leaving) && tries < 400);
+      if (tries >= 400) begin
+        fail($sformatf("%s: no edge with a snapshot and a leaving record in 400 cycles", phase));
+        finish_bench();
+      end
     end
     count_at_fall[0] = core_records;
     count_at_fall[1] = core_skipped;
+    copies_at_fall[0] = dut.u_cfg_cdc.record_count;
+    copies_at_fall[1] = dut.u_cfg_cdc.skipped_count;
     fall_time = $realtime;
     reset_fallen = 1'b1;
     core_rst_n = 1'b0;
     drop_stream();
-    $display("counter clear: %s: core_rst_n falls at %.3f ns, %.3f ns before a rising edge with a snapshot and a record leaving, core_records %h, core_skipped %h",
-             phase, fall_time, lead_ns, count_at_fall[0], count_at_fall[1]);
+    if (at_take) begin
+      $display("counter clear: %s: core_rst_n falls at %.3f ns, %.3f ns before the hclk edge at %.3f ns that copies the snapshot, records %h and skipped %h in it, core_records %h, core_skipped %h",
+               phase, fall_time, lead_ns, fall_time + lead_ns, snapshot[31:0], snapshot[63:32], count_at_fall[0],
+               count_at_fall[1]);
+      fork
+        judge_copies(phase, snapshot, copies_at_fall[0], copies_at_fall[1]);
+      join_none
+    end else begin
+      $display("counter clear: %s: core_rst_n falls at %.3f ns, %.3f ns before a rising edge with a snapshot and a record leaving, core_records %h, core_skipped %h",
+               phase, fall_time, lead_ns, count_at_fall[0], count_at_fall[1]);
+    end
 
     // Hold the reset past the reads' limit, then release it between edges
     repeat (40) @(posedge hclk);
