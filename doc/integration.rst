@@ -123,17 +123,17 @@ leakage, included above      0.014 mW           0.004 mW           0.060 mW
 
 The clock network takes about half of the engine's power, and the SRAMs about a tenth.
 
-The low-power pair of release 1.4 has the same function, pins and outline at about half
-the power (run 44, the same check on ``t1_engine_lp`` and ``hinterland_t1_lp``):
+The low-power pair of release 1.5 has the same function, pins and outline at about half
+the power (run 46, the same check on ``t1_engine_lp`` and ``hinterland_t1_lp``):
 
 ============================ ================== ================== ==================
 group                        engine             top's own logic    whole block
 ============================ ================== ================== ==================
-clock network                6.03 mW            4.65 mW            28.76 mW
-registers                    5.81 mW            2.97 mW            26.20 mW
+clock network                6.03 mW            4.51 mW            28.63 mW
+registers                    5.81 mW            2.98 mW            26.21 mW
 SRAMs                        3.09 mW                               12.37 mW
-other logic                  1.77 mW            0.41 mW            7.48 mW
-total                        16.70 mW           8.02 mW            74.81 mW
+other logic                  1.77 mW            0.52 mW            7.60 mW
+total                        16.70 mW           8.01 mW            74.80 mW
 leakage, included above      0.014 mW           0.005 mW           0.060 mW
 ============================ ================== ================== ==================
 
@@ -142,11 +142,11 @@ gives each enable group one clock gate, the clock tree's leaves are smaller, and
 clocks the SRAM read-data registers, the registers that load on events and the raw
 lanes only when they load (*Specification*, "Low-power derivative"). The top's own
 logic keeps release 1.1.1's clock tree leaves, and its beat buffers of six places
-(*Specification*, "Release 1.3") add 656 flops and eight clock gates, so it draws 0.21 mW
+(*Specification*, "Release 1.3") add 656 flops and eight clock gates, so it draws 0.20 mW
 more than release 1.1.1's. The drain's second receive slot of release 1.4 adds about 960
 flops to each engine and 0.52 mW to its power over release 1.3's 16.18 mW. The run record
 *Low-power derivative layouts* splits release 1.2's levels by clock group, and the run
-records *Run 42* and *Run 44* give the changes of releases 1.3 and 1.4.
+records *Run 42*, *Run 44* and *Run 46* give the changes of releases 1.3 to 1.5.
 
 Clocks
 ======
@@ -373,7 +373,7 @@ of floorplan or routing. In each engine the 46 new registers join one chain, beh
 register of the decoder, so that chain of the top grows by 184 flops over the four
 engines and the tester's lengths change (*Scan and test mode*).
 
-Views of releases 1.2 to 1.4
+Views of releases 1.2 to 1.5
 ----------------------------
 
 ``make handoff`` writes the views of the low-power pair in ``build/handoff/t1_engine_lp``
@@ -388,16 +388,17 @@ LEF, both levels  the same outline, pins, pin order and blocked layers; the engi
                   straps are those of its released grid
 Liberty           new timing values; the pins and their constraints stay, and the engines'
                   clock latency moves with their new trees
-netlists          new netlists from synthesis with a weight on power; the engine of release
-                  1.4 has 10,141 scan flops on four chains (9,157 in release 1.2), and the
-                  raw lanes two branch clock gates
+netlists          new netlists from synthesis with a weight on power; the engine of releases
+                  1.4 and 1.5 has 10,141 scan flops on four chains (9,157 in release 1.2),
+                  and the raw lanes two branch clock gates
 GDS, SPEF         new layouts of both levels
 ================= ============================================================================
 
-A chip that uses release 1.1.1 takes release 1.2, 1.3 or 1.4 by the top's new views and
-GDS, without a change of floorplan, pins or supply. Releases 1.3 and 1.4 write the same
+A chip that uses release 1.1.1 takes any of releases 1.2 to 1.5 by the top's new views
+and GDS, without a change of floorplan, pins or supply. Releases 1.3 to 1.5 write the same
 files from their new layouts. Release 1.3's top chain grows with the beat buffers' new
-flops, and release 1.4's engine chains with the drain's second receive slot. The scan
+flops, and release 1.4's engine chains with the drain's second receive slot. Release 1.5
+lays out the top alone again, with release 1.4's engine, and keeps its chain lengths. The scan
 chain lengths of the top change with the engines' chains, so the tester takes them from
 the new netlists.
 
@@ -561,6 +562,15 @@ the workload the engine draws 16.70 mW and the block 74.81 mW. The low-power top
 repairs its ``core_clk`` inputs with 0.15 ns more hold and aims its repairs at 0.5 ns of
 setup. Release 1.3 stands at commit 99dd68a, and its layouts are no longer built.
 
+Release 1.5 mends the one fault of release 1.4 that stayed, a torn count on the AHB side
+in test mode (*Specification*, "Release 1.5"). A test-mode core reset now clears the AHB
+side's copies of SKIPPED and BLOCKS at once, together with the counters and their
+snapshot, so no copy can take a snapshot while it is being cleared. The mend is a third
+patch, ``lp/lp_copy_mend.patch``, which changes the top alone. The top was laid out again
+from it, without an ECO, and the engine is release 1.4's layout (run record *Run 46*).
+Over the workload the block draws 74.80 mW. Release 1.4 stands at commit 05d9c13, and its
+top's layout is no longer built.
+
 .. figure:: images/t1_engine_eco2.png
    :width: 420
    :alt: routed t1_engine after the functional ECO, the SRAM column on the west side
@@ -615,7 +625,7 @@ Known limits
   Over the workload they take 0.4862 columns a busy cycle, and 42% of their busy cycles
   wait for a stripe that an earlier pass still holds (*Specification*, "Raw lane rate").
   The MQ lane sets the pace, so the throughput goal is met, but blocks of 64x8 samples or
-  fewer reach 0.8523 coefficients a cycle on release 1.4 (run 44).
+  fewer reach 0.8523 coefficients a cycle on release 1.5 (run 46).
 * Engine mutants 4, 12, 98, 100, 104, 107 and 110 and top mutants 9, 21, 28 and 107
   survive. The specification's section *Verification* gives the reason for each. Mutant
   110 can change a beat, but no case reaches it. The release 1.1 levels draw the same
@@ -640,7 +650,7 @@ Known limits
 * ``make power-estimate`` estimates wires from placement. On release 1.1.1's engine it
   read the clock nets about 19% high and the other nets about 20% low, which cancel in
   the total (within 0.5% of sign-off there, and 0.2% on the low-power engine).
-* The low-power top's own logic draws 8.02 mW against release 1.1.1's 7.81 mW. Release
+* The low-power top's own logic draws 8.01 mW against release 1.1.1's 7.81 mW. Release
   1.2's top saved 0.61 mW, short of the plan's 1 mW, since its gates were already one to
   an enable and its clock leaves stay as released for the port skew bound, and the
   six-place beat buffers of release 1.3 add 0.81 mW. Its routed repair margin of 0.45 ns
@@ -648,7 +658,8 @@ Known limits
   repairs' setup margin of 0.5 ns from the dispatch paths of one layout (run record *Run
   44*). The top's layout moves by tenths of a nanosecond at those paths with the engine's
   views alone: with the same top and another engine, one layout read +0.312 ns and the
-  next -0.481 ns before that margin.
+  next -0.481 ns before that margin. Release 1.5's top, one gate more with the same
+  engine, signed off at +0.164 ns setup against release 1.4's +0.398 ns.
 * A decoded group whose words outnumber its beats, in a record of one column or of a few
   columns with many planes, leaves at the bank store's read rate of one word a cycle, so
   such a record takes about the sum of max(c, ceil(c/4) + P) cycles over its groups
@@ -657,14 +668,14 @@ Known limits
   in 407 (``make -C tests/drain_rate``). The one-column record stays within its bound on
   releases 1.1.1 and 1.3 as well, since beats already read before the stall leave first,
   so the 24-column record alone tells the releases apart there.
-* In test mode either reset pin clears SKIPPED, BLOCKS, the snapshot's counts and the
-  merge's record flags at once, as every reset does there. The ``hclk`` side takes a
-  snapshot behind its synchronized toggle, but a core reset in test mode can clear the
-  snapshot's counts at that ``hclk`` edge, and the registers can then show some bits of the
-  count before the reset and others cleared until the next snapshot, about five ``hclk``
-  cycles later. This follows from the RTL and was not simulated, since a zero-delay run
-  samples every bit at one instant. The planted-skew runs of ``tests/counter_clear`` cover
-  the ``core_clk`` side alone.
+* In test mode either reset pin clears SKIPPED, BLOCKS, their snapshot, the AHB side's
+  copies and the merge's record flags at once, as every reset does there, so no register
+  holds a count with some bits cleared. ``hrdata`` follows the copies without a register,
+  so a read whose data phase ends as ``core_rst_n`` falls in test mode can still see its
+  bits change while the AHB master samples them, as with any output that a reset pin
+  clears at once (found by reasoning, not simulated). In the planted-skew runs of
+  ``tests/counter_clear`` the case's SKIPPED count stays below 0x100, so only BLOCKS can
+  show a torn value there.
 * ``u_host_reset_sync`` and ``u_count_reset_sync`` synchronize the same copy of
   ``hresetn``. If they resolve its release one edge apart, the counters' clear can come
   back for a cycle after they have started, and a record that leaves in those edges is
@@ -676,7 +687,7 @@ Known limits
   with a 40 ns bound its limit on ``set_max_delay`` failed (slack, crossings and exceptions
   passed). Flat timing's enable mode times the change at every flop of the block instead,
   and the engine's sign-off times it inside the engine.
-* The drain's proof in ``make prove-lp`` compares release 1.4's drain with its own copy, so
+* The drain's proof in ``make prove-lp`` compares the derivative's drain with its own copy, so
   its six credits, earlier hand-off, second receive slot and the stripe gate asked ahead
   rest on the benches, not on a proof.
 * The functional ECO's new registers take clock leaves up to 300 um from their buffers,

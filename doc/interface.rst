@@ -203,9 +203,10 @@ decodes as in functional use, except that each reset pin acts at once in both di
 without its synchronizers.
 
 ``hclk`` may stop while ``hresetn`` is low. A core reset released meanwhile keeps
-``cs_ready`` low until ``hresetn`` has risen and the fetch is done. STATUS, SKIPPED and
-BLOCKS show a core reset only while ``core_clk`` runs. With ``core_clk`` stopped they keep
-their last snapshot.
+``cs_ready`` low until ``hresetn`` has risen and the fetch is done. In functional use
+STATUS, SKIPPED and BLOCKS show a core reset only while ``core_clk`` runs, and with
+``core_clk`` stopped they keep their last snapshot. In test mode a core reset clears
+SKIPPED and BLOCKS at once, whether ``core_clk`` runs or not.
 
 Where requests meet
 ===================
@@ -244,9 +245,15 @@ an engine finds a dispatched record bad                 one skipped beat in the 
 Earlier releases
 ================
 
-This document gives release 1.4, the low-power levels ``t1_engine_lp`` and
-``hinterland_t1_lp``. Release 1.3, the same levels before the mend of release 1.4,
-differs in three ways:
+This document gives release 1.5, the low-power levels ``t1_engine_lp`` and
+``hinterland_t1_lp``. Release 1.4, the same levels before the mend of release 1.5,
+differs in one way. In test mode a core reset that falls just before an ``hclk`` edge
+that copies a snapshot to the AHB side clears the snapshot but not its copies, so
+SKIPPED and BLOCKS can show some bits of the count before the reset and others cleared,
+until the next snapshot about three ``hclk`` cycles later.
+
+Release 1.3, the same levels before the mend of release 1.4, differs from release 1.4 in
+three ways:
 
 * The engine reads a group's words only after the group before has been handed to its
   emission, so a group takes ceil(c/4) + P + 4 cycles before its beats. Groups of 16
@@ -260,7 +267,7 @@ differs in three ways:
 
 The levels of release 1.1.1 and before (``t1_engine``, ``hinterland_t1`` and their
 kit-update and functional ECO levels) have the same ports and registers and differ from
-release 1.4 in three ways:
+release 1.5 in three ways:
 
 * Each engine starts with 4 output credits and the merge buffers 4 beats of it, so a
   decoded record leaves at most four beats in six cycles. A record without passes leaves

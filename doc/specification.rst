@@ -1376,7 +1376,7 @@ the core reset clears at once, through a second synchronizer, ``u_config_valid_s
 snapshot therefore never samples a register that the core reset clears at once, and
 shows a count that the core held or 0. ``hresetn`` clears the counters at once together
 with ``status_hold``, and in test mode either reset pin clears them at once, as every
-reset pin acts at once there (release 1.4 gives what else it clears).
+reset pin acts at once there (releases 1.4 and 1.5 give what else it clears).
 
 Release 1.4
 -----------
@@ -1427,6 +1427,24 @@ after a power-up in test mode whose reset no ``core_clk`` edge sees, the snapsho
 CORE_DOWN = 1 until the core has fetched CONTROL. The AHB reset leaves it, so that it
 keeps the core's state across that reset.
 
+Release 1.5
+-----------
+
+Release 1.5 is release 1.4 with a third patch, ``lp/lp_copy_mend.patch``, which ``make
+lp-src`` applies after the other two. It changes the top alone, and the engine's sources
+are those of release 1.4. ``make lp-src`` also writes release 1.4's copy in
+``build/lp14/src``, on which the bench of this mend must fail.
+
+The AHB side's copies of the counts, ``skipped_count`` and ``record_count``, take
+``status_hold`` at an ``hclk`` edge at which ``status_take`` is high. They are reset by
+``count_copy_reset_n``, which is ``hresetn`` in functional use and ``hresetn`` and
+``core_rst_n`` together in test mode. Either reset that clears ``status_hold`` at once
+therefore clears its copies at once too, and no ``hclk`` edge can copy a snapshot that a
+reset is clearing. In functional use a core reset leaves ``status_hold`` to its
+synchronized clear, as before. The other registers that the counters' reset clears at
+once, the merge's record flags and the counters themselves, are read only by registers
+that take the same reset.
+
 Verification of the derivative
 ------------------------------
 
@@ -1462,7 +1480,7 @@ whose drain credit count stands behind a branch gate that closes one or eight cy
 after the block's last beat. It reads the drain's credit count by name, so it runs on the
 RTL alone.
 
-Three benches cover the changes of releases 1.3 and 1.4. Each runs on the derivative's
+Three benches cover the changes of releases 1.3 to 1.5. Each runs on the derivative's
 copy, where it must pass, and on the sources of the release before the mend, where it must
 fail for the fault that the mend removes. Each is run by ``make -C tests/NAME all``.
 ``tests/cases/gen_drain_reset_cases.py`` writes their cases, and its ``--check``
@@ -1492,10 +1510,14 @@ bench               what it checks                                       release
                     snapshot's low bytes planted 0.5 ns late, no read is reads X after the test-mode
                     torn on the derivative; in test mode, STATUS is      power-up, 20 pulses leave a
                     known and shows CORE_DOWN until ``cs_ready`` rises   count, and the planted skew
-                    after a power-up that no ``core_clk`` edge sees, and tears BLOCKS in test mode
-                    SKIPPED and BLOCKS read 0 after a reset pin pulse
-                    between the edge that takes a record's last beat and
-                    the next edge, the same with the planted skew
+                    after a power-up that no ``core_clk`` edge sees, and tears BLOCKS in test mode;
+                    SKIPPED and BLOCKS read 0 after a reset pin pulse    release 1.4: the ``hclk``
+                    between the edge that takes a record's last beat and edge after the fall copies
+                    the next edge, the same with the planted skew; with  0x3, 0x5 and 0x4 from
+                    ``core_rst_n`` falling 0.2 to 0.45 ns before an      snapshots 0x103, 0x105 and
+                    ``hclk`` edge that copies a snapshot, and the        0x104, and BLOCKS reads 0x3
+                    copies' low bytes planted 0.5 ns late, no copy or    and 0x4
+                    read is torn
 =================== ==================================================== ============================
 
 A zero-delay simulation cannot show a torn snapshot of the counters, because it samples
@@ -1508,7 +1530,12 @@ first ``core_clk`` edge, and reads STATUS in every ``hclk`` cycle. It then pulse
 2.0 or 3.5 ns, and ``hresetn`` from between that edge and the next ``hclk`` edge up to it,
 for a skipped one-word record and a good 4x4 record, and reads the counters 12 ``hclk``
 cycles after ``cs_ready`` has risen again. Release 1.3 fails it (*Design review*, "Release
-1.3 review", R3 and R6).
+1.3 review", R3 and R6). The test-mode run with ``+reset_at_take`` drops ``core_rst_n``
+0.2, 0.3 or 0.45 ns before an ``hclk`` edge that copies a snapshot whose BLOCKS has bits
+set both above bit 7 and in bits 7:0, with bits 7:0 of both counts planted 0.5 ns late
+into ``skipped_count`` and ``record_count``. It judges both copies after every ``hclk``
+edge of the reset, each of which must be 0, its value before the edge or the snapshot's
+count, besides the AHB reads. It must fail on release 1.4 at all three leads.
 
 ``make lp-lane-rate`` runs the raw lane rate test on the patched copy. The branch gates
 cost the lanes no column.
@@ -1555,7 +1582,7 @@ Mutant survivors of the derivative
 ----------------------------------
 
 Sign-off draws the mutants of both new levels from the patched copy in ``build/lp/src``,
-30 over all modules and 20 in control logic at each level. In release 1.4's sign-off runs
+30 over all modules and 20 in control logic at each level. In release 1.5's sign-off runs
 in ``build/signoff/t1_engine_lp`` and ``build/signoff/hinterland_t1_lp``, 4 of 30 and 4 of
 20 survived at the engine and 3 of 30 and 1 of 20 at the top. None of them can be seen as a
 beat. Most are released survivors under another number, with the same change on a line

@@ -49,20 +49,20 @@ hinterland_t1_eco2,timed_endpoints,12834
 hinterland_t1_eco2,wire_length_um,1.97106e+06
 hinterland_t1_lp,bench_coefficients_per_cycle,1.0578
 hinterland_t1_lp,bench_small_block_coefficients_per_cycle,0.8523
-hinterland_t1_lp,cell_area_um2,355178
+hinterland_t1_lp,cell_area_um2,359275
 hinterland_t1_lp,core_area_um2,1.0244e+07
 hinterland_t1_lp,die_area_um2,1.04234e+07
-hinterland_t1_lp,excepted_endpoints,368
+hinterland_t1_lp,excepted_endpoints,370
 hinterland_t1_lp,exceptions,17
-hinterland_t1_lp,hold_slack_ns,0.070671
+hinterland_t1_lp,hold_slack_ns,0.082498
 hinterland_t1_lp,max_delays_ns,14
 hinterland_t1_lp,multicycles,12
 hinterland_t1_lp,period_ns,7.407
-hinterland_t1_lp,power_mw,74.8122
-hinterland_t1_lp,setup_slack_ns,0.398376
-hinterland_t1_lp,synth_cells,7677
-hinterland_t1_lp,timed_endpoints,15550
-hinterland_t1_lp,wire_length_um,2.07471e+06
+hinterland_t1_lp,power_mw,74.7988
+hinterland_t1_lp,setup_slack_ns,0.164095
+hinterland_t1_lp,synth_cells,7725
+hinterland_t1_lp,timed_endpoints,15551
+hinterland_t1_lp,wire_length_um,1.98451e+06
 t1_engine,bench_coefficients_per_cycle,1.0499
 t1_engine,bench_small_block_coefficients_per_cycle,0.8383
 t1_engine,cell_area_um2,980830

@@ -184,9 +184,11 @@ Low-power levels
 
 The low-power pair is laid out with ``make lp-engine`` and ``make lp-top`` on the derived
 kit (run records *Low-power derivative layouts*, *Run 42: release 1.3, the low-power
-pair laid out again* and *Run 44: release 1.4, the low-power pair laid out again*). Each
-row gives sign-off's setup slack at the slow corner and hold slack at the fast corner,
-unless it names the flow's routed timing. In run 44 the engine's global route ended 5,461
+pair laid out again*, *Run 44: release 1.4, the low-power pair laid out again* and *Run
+46: release 1.5, the low-power top laid out again*). Each row gives sign-off's setup slack
+at the slow corner and hold slack at the fast corner, unless it names the flow's routed
+timing. In run 46 the top's global route ended 149 tracks over on 113 edges, none short,
+and detailed routing left no violation. In run 44 the engine's global route ended 5,461
 tracks over the adjusted capacity on 3,098 edges and the top's 470 on 351, none short of
 tracks, and detailed routing left no violation at either level. In run 42 the
 engine's global route ended 2,751 tracks over the adjusted capacity on 1,164 edges, 43 of
@@ -217,4 +219,8 @@ run  stage reached                        engine            top               re
                                           +0.081 ns         +0.071 ns
 45   make signoff on a fresh clone,       +0.159 ns,        +0.398 ns,        make_signoff_45
      release 1.4, all eight levels PASS   +0.081 ns         +0.071 ns
+46   release 1.5, the top's flow routed                     +0.154 ns,        release_1_5
+     timing                                                 +0.004 ns
+46   release 1.5, recording sign-offs     +0.159 ns,        +0.164 ns,        release_1_5
+     (engine of run 44)                   +0.081 ns         +0.082 ns
 ==== ==================================== ================= ================= ==================
