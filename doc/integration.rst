@@ -225,8 +225,8 @@ every scan enable and clock gate. The top's sign-off holds ``scan_en`` at 1 in t
 mode, because it bounds every path between the two clocks to 7.4 ns at most, and
 ``scan_en`` arrives on both 10 ns late. At the top the change is timed by flat timing
 instead, in its enable mode: the shift mode with ``scan_en`` free, each path from it
-bounded to the shift period. In run 45 the low-power block's worst ``scan_en`` paths had
-+14.838 ns of setup slack at the slow corner and +0.198 ns of hold slack, and the engine's
+bounded to the shift period. In run 47 the low-power block's worst ``scan_en`` paths had
++9.547 ns of setup slack at the slow corner and +0.218 ns of hold slack, and the engine's
 sign-off timed them inside each engine. ``core_rst_n`` is asynchronous. Its arrival counts
 from the ``core_clk`` edge at the pin, and the block holds its wire to the reset
 synchronizers within 7.4 ns. Inside the block, each engine keeps 0.8 ns of that bound
@@ -494,6 +494,9 @@ release  levels                                run      commit  result
 1.4      the low-power pair laid out again     run 45   05d9c13 eight levels ``SIGNOFF PASS``,
                                                                 69 passed, 0 failed
          with three more faults mended
+1.5      the low-power top laid out again      run 47   9c0e3fb eight levels ``SIGNOFF PASS``,
+                                                                69 passed, 0 failed
+         with the AHB copies' reset mended
 ======== ===================================== ======== ======= ======================================
 
 Release 1.0 hands over the frozen levels and the kit-update ECO levels ``t1_engine_eco``
@@ -659,7 +662,11 @@ Known limits
   44*). The top's layout moves by tenths of a nanosecond at those paths with the engine's
   views alone: with the same top and another engine, one layout read +0.312 ns and the
   next -0.481 ns before that margin. Release 1.5's top, one gate more with the same
-  engine, signed off at +0.164 ns setup against release 1.4's +0.398 ns.
+  engine, signed off at +0.164 ns setup against release 1.4's +0.398 ns. Its raw
+  ``core_rst_n`` reaches ``u_engine3``'s synchronizer at 5.753 ns in flat timing (3.276 ns
+  in release 1.4), 1.438 ns within the 7.4 ns bound, through a chain of eight inverters
+  that repair laid on that wire, and the slowest ``scan_en`` path has +9.547 ns of setup
+  slack (+14.838 ns). Both were left as they stand.
 * A decoded group whose words outnumber its beats, in a record of one column or of a few
   columns with many planes, leaves at the bank store's read rate of one word a cycle, so
   such a record takes about the sum of max(c, ceil(c/4) + P) cycles over its groups

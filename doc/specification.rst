@@ -1684,6 +1684,6 @@ top    108    engine 1's drain asks the next stripe's gate only   cannot be seen
                                                                   plane takes 40 cycles against its limit of 38)
 ====== ====== =================================================== ====================================================
 
-Release 1.4's figures come from ``make signoff`` run 45, in which both new levels passed
-sign-off with the release bars: 16.70 mW at ``t1_engine_lp`` and 74.81 mW for the whole
-block at ``hinterland_t1_lp`` (run record *make signoff, run 45*).
+Release 1.5's figures come from ``make signoff`` run 47, in which both new levels passed
+sign-off with the release bars: 16.70 mW at ``t1_engine_lp`` and 74.80 mW for the whole
+block at ``hinterland_t1_lp`` (run record *make signoff, run 47*).

@@ -223,4 +223,6 @@ run  stage reached                        engine            top               re
      timing                                                 +0.004 ns
 46   release 1.5, recording sign-offs     +0.159 ns,        +0.164 ns,        release_1_5
      (engine of run 44)                   +0.081 ns         +0.082 ns
+47   make signoff on a fresh clone,       +0.159 ns,        +0.164 ns,        make_signoff_47
+     release 1.5, all eight levels PASS   +0.081 ns         +0.082 ns
 ==== ==================================== ================= ================= ==================
